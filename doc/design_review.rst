@@ -1,0 +1,189 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings of the Gardiner-PA plan
+.. ----------------------------------------------------------------------------
+
+#########################
+Gardiner-PA Design Review
+#########################
+
+Before design work the plan was reviewed against the requirements by engineers
+who had no part in it. They worked concrete cases through it step by step and
+reported only faults they could show. Findings 1 to 9 came from that review, and
+findings 10 to 15 from a later review of the corrected plan. Every finding
+changed the design or was settled in the specification (the Gardiner-PA
+Specification and the Gardiner-PA Ports and Registers document).
+
+
+=============
+1  Findings
+=============
+
+Severity is *high* where data would be wrong, lost or repeated, and *medium*
+where a figure of the requirements would be missed. The findings, their fixes and
+the tests or runs that cover them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 10 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Outcome
+     - Covered by
+   * - 1
+     - Setup lowers ``tri_ready`` for one cycle in mid-strip. An output register
+       that acts on the previous cycle's ready skips or repeats a packet. In the
+       same way ``axi_arready`` high for two cycles issues an AR burst twice, or
+       the request is withdrawn without a handshake.
+     - high
+     - ``tri_ready`` and ``axi_arready`` drive the load enables of their own
+       output registers directly (planned about 280 ps of 729 ps and 200 ps of
+       553 ps). Their registered copies serve only credits and stalls.
+     - fixed in the design
+     - +test=backpressure, placed timing of the two enable trees
+   * - 2
+     - A LIST triangle with vertex indices 0, 1 and 16 has two vertices in bank 0
+       on different rows. Issuing whole triangles either reads the wrong row or
+       never issues. About a third of random triangles have two vertices in one
+       bank.
+     - high
+     - The queue head issues per lane to free and distinct banks, merges reads of
+       one row and holds the rest. Packet assembly keeps a valid bit per vertex.
+     - fixed in the design
+     - +test=conflicts (two and three vertices in one bank, same and different
+       rows), +test=random_a, +test=random_b
+   * - 3
+     - A 16-triangle strip with all vertices hitting at ``LANES`` = 2 needs three
+       lookups and reads per triangle, so strips run at 0.5 triangles per cycle.
+     - medium
+     - Strip vertex reuse. A strip triangle that follows an emitted triangle of
+       the same strip looks up and reads only its new vertex, and the output
+       takes the other two from the previous packet.
+     - fixed in the design
+     - workload strip figure, masked strip triangles in +test=random_a and
+       +test=random_b
+   * - 4
+     - A LIST record of four hitting triangles through a ten-stage pipeline sends
+       triangle 3 after 13 cycles. No design meets 12 cycles for strip triangle
+       15 at one packet per cycle.
+     - medium
+     - Eight cycles from the record step to ``tri_valid``. Requirement 9 is read
+       as 12 cycles from the record step or one packet time after the previous
+       triangle of the record, whichever is later.
+     - fixed in the design, reading in the specification
+     - +test=latency
+   * - 5
+     - A tile holding primitives 10, 12, 14 and 16 needs PRIM, LIST, PRIM, LIST,
+       which gives 0.5 triangles per cycle with all vertices hitting.
+     - medium
+     - Each LIST triangle carries a 4-bit primitive-ID step. PRIM remains for
+       larger jumps.
+     - fixed in the design
+     - workload list figure (the list phase has ID gaps)
+   * - 6
+     - Under sustained hits, head issue to credit return takes up to five cycles,
+       and a two-entry output buffer allows at most three packets in five cycles.
+     - medium
+     - An output buffer of five packets, about 2,100 flops, counted in the size
+       estimate.
+     - fixed in the design
+     - workload figures, +test=backpressure (``tri_ready`` low for 100 cycles)
+   * - 7
+     - ``rst_n`` is held for 8 cycles with a stream burst and two fills
+       outstanding. Their beats arrive after the reset and land in the ring and in
+       a new fill's slot, giving wrong vertices without an error flag.
+     - high
+     - ``rst_n`` is the ARESETn of the read interface, so the fabric's slave port
+       is reset with the core. The specification and the integration notes state
+       it.
+     - settled in the specification
+     - +test=resets (slave reset with ``rst_n`` mid-burst and mid-fill)
+   * - 8
+     - A register write is acknowledged, then ``rst_n`` is asserted. The
+       acknowledge is cut short, the requester moves on to the next access, and
+       after the reset the clk side runs the old access again while its address
+       and data change.
+     - high
+     - The clk side of the register handshake is reset by ``rst_reg_n``
+       synchronized into clk and never by ``rst_n``. A core reset only holds a
+       new access back until it ends.
+     - fixed in the design
+     - +test=resets (each reset at every phase of an access), +test=registers
+   * - 9
+     - 8,000 flops grow by 583 um\ :sup:`2` when DFFHQNx1 becomes SDFHx1 after
+       the floorplan, so an outline sized before the swap holds the placed design
+       at 55.4% instead of 53%.
+     - medium
+     - The outline is sized from the scan netlist's area, about 196 x 131 um.
+     - fixed in the design
+     - floorplan check, outline at RTL freeze
+   * - 10
+     - The tile's last triangle must leave within 12 cycles, but END may arrive
+       100 cycles later. The triangle packet cannot know that it is last, so
+       either its flag is wrong or it waits.
+     - high
+     - Every tile ends with its own end-of-tile packet without vertices, sent in
+       END's decoder slot or on a stream error. It carries LAST, EMPTY,
+       STREAM_ERROR and the tile ID. Triangle packets never carry LAST.
+     - settled in the specification
+     - packet comparison in all runs, +test=latency (END beat held back),
+       +test=errors
+   * - 11
+     - A strip triangle whose vertices come from a block with a failed fill is
+       followed by one that reuses two of them and reads a good new vertex. The
+       second packet leaves without VERTEX_ERROR.
+     - high
+     - The output keeps an error bit with each vertex held for reuse and sets
+       VERTEX_ERROR from all three vertices.
+     - fixed in the design
+     - +test=errors (strips reusing vertices of a failed block)
+   * - 12
+     - A 16-triangle strip with mask 0x8000 sends only triangle 15, which needs
+       all 18 deltas. A rebuilder that steps through the mask bit by bit, or
+       applies only ``LANES`` deltas per cycle, sends it after more than 12
+       cycles.
+     - medium
+     - The rebuilder applies at least four deltas per cycle whatever ``LANES``
+       is, and mask expansion jumps to the next set bit.
+     - fixed in the design
+     - +test=latency (mask 0x8000), +test=decoder_edges
+   * - 13
+     - A tile that starts between the VERTEX_BASE_LO and VERTEX_BASE_HI writes
+       uses a mixed address. A command waiting in the tile command buffer takes a
+       base written after its acceptance.
+     - high
+     - VERTEX_BASE_LO writes go to a shadow, and the VERTEX_BASE_HI write loads
+       all 40 bits at once. VERTEX_BASE and AXI_ATTR are sampled when the tile
+       command is accepted and travel with it.
+     - fixed in the design
+     - +test=registers, +test=conflicts
+   * - 14
+     - At ``LANES`` = 2 the first triangle of each strip needs three vertices and
+       takes two cycles, so 16-triangle strips reach 0.941 triangles per cycle.
+     - medium
+     - ``LANES`` is chosen from 3 and 4 only, and is 3.
+     - settled in the specification
+     - workload strip figure, ID register in +test=registers
+   * - 15
+     - ``rst_n`` is asserted while setup has received part of a tile. The block
+       drops the tile, and setup appends the next tile's packets to the partial
+       one.
+     - high
+     - ``rst_n`` also resets the tile scheduler's and setup's sides of these
+       ports. Setup discards the partial tile, the scheduler resends every tile
+       whose end-of-tile packet it has not seen, and end-of-tile packets carry
+       the tile ID.
+     - settled in the specification
+     - +test=resets (``rst_n`` in mid-tile)
+
+
+===========================
+2  Protocol model findings
+===========================
+
+The cache's fill and reference protocol is checked by two Murphi models,
+``murphi/cache_messages.m`` and ``murphi/lookup_pipeline.m``. Their findings,
+what each model leaves out and the tests made from their counterexamples are
+added here when the models have run.
