@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------------
+# flow.mk : synthesis, floorplan and placement stages
+# ----------------------------------------------------------------------------
+# A stage runs again only when the content of one of its inputs changes. Each
+# stage's .inputs file holds the hashes of its scripts, its settings and the
+# previous stage's database, and is rewritten only when that text changes, so
+# make's date test sees content alone.
+
+FLOW_BUILD           ?= build/flow
+export FLOW_RESULTS   = $(FLOW_BUILD)
+export FLOW_REPORTS   = $(FLOW_BUILD)/reports
+export FLOW_SCRIPTS   = flow
+export SYNTH_DIR      = $(FLOW_BUILD)/synth
+export SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_TOP).v
+export SYNTH_SDC      = $(SDC_FUNC)
+export NUM_THREADS
+LOGS                  = $(FLOW_BUILD)/logs
+
+.PHONY: FORCE
+
+# $(call inputs,FILES,WORDS)
+define inputs
+	@mkdir -p $(@D) $(LOGS) $(FLOW_REPORTS)
+	@{ sha256sum $(1); printf '%s\n' '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call timed,NAME,COMMAND,LOG): a failing step shows the end of its log
+define timed
+	@echo "$(1): running"
+	@start=$$(date +%s); \
+	if $(2); then echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	else tail -n 30 $(3); echo "$(1): failed, see $(3)"; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(SYNTH_DIR)/synth.inputs: FORCE
+	$(call inputs,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,\
+	    $(CELL_VT) $(MACRO_NAMES) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
+	$(call timed,synth,$(call synthesize,$(LOGS)/1_synth.log),$(LOGS)/1_synth.log)
+	@grep -E "FLOW-040|^cells|^area" $(LOGS)/1_synth.log
+	@$(PYTHON) flow/unit_counts.py $(SYNTH_DIR)/cells_by_module.rpt $(SYNTH_NETLIST) \
+	    > $(FLOW_REPORTS)/synth_units.rpt
+	@cat $(FLOW_REPORTS)/synth_units.rpt
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+LEF_DIR    = $(PLATFORM_DIR)/lef
+CELL_LEFS  = $(foreach vt,$(CELL_VT),$(LEF_DIR)/asap7sc7p5t_28_$(subst VT,,$(subst SLVT,SL,$(vt)))_1x_220121a.lef)
+MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(LEF_DIR)/$(macro).lef)
+
+$(FLOW_RESULTS)/2_1_floorplan.inputs: $(SYNTH_NETLIST) FORCE
+	$(call inputs,$(SYNTH_NETLIST) $(SDC_FUNC) flow/outline.py flow/floorplan.tcl flow/libraries.tcl,\
+	    $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(TAP_DISTANCE))
+
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/2_1_floorplan.inputs
+	$(PYTHON) flow/outline.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --margin $(CORE_MARGIN) \
+	    --tap-distance $(TAP_DISTANCE) --output $(FLOW_RESULTS)/outline.tcl
+	$(call timed,floorplan,$(call place_and_route,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log),$(LOGS)/2_1_floorplan.log)
+
+# $(call stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
+define stage
+$(FLOW_RESULTS)/$(1).inputs: $(FLOW_RESULTS)/$(3).odb FORCE
+	$$(call inputs,$(FLOW_RESULTS)/$(3).odb flow/$(2).tcl flow/libraries.tcl $(SDC_FUNC),$(4))
+
+$(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(1).inputs
+	$$(call timed,$(2),$$(call place_and_route,flow/$(2).tcl,$(LOGS)/$(1).log),$(LOGS)/$(1).log)
+endef
+
+$(eval $(call stage,2_2_scan_swap,scan_swap,2_1_floorplan,))
+$(eval $(call stage,2_3_macros,macros,2_2_scan_swap,\
+    $(MACRO_HALO) $(BANK_CHANNEL_WIDTH) $(CLUSTER_EAST_SPACE) $(CLUSTER_NORTH_SPACE) \
+    $(RING_WEST_SPACE) $(RING_NORTH_SPACE) $(RING_CHANNEL_WIDTH)))
+$(eval $(call stage,2_4_pins,pins,2_3_macros,$(PIN_LAYERS_EAST_WEST) $(PIN_LAYERS_NORTH_SOUTH)))
+$(eval $(call stage,2_5_taps,taps,2_4_pins,$(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO)))
+$(eval $(call stage,2_6_pdn,pdn,2_5_taps,$(MACRO_HALO)))
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+$(eval $(call stage,3_1_global_place,global_place,2_6_pdn,\
+    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(PLACE_DENSITY) $(CELL_PAD_SITES)))
+$(eval $(call stage,3_2_scan_stitch,scan_stitch,3_1_global_place,\
+    $(SCAN_CHAINS) $(SCAN_BAND_HEIGHT) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_FANOUT)))
+$(eval $(call stage,3_3_detail_place,detail_place,3_2_scan_stitch,\
+    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(SLEW_MARGIN) $(CAP_MARGIN)))
+
+$(FLOW_REPORTS)/report.inputs: $(FLOW_RESULTS)/3_3_detail_place.odb FORCE
+	$(call inputs,$(FLOW_RESULTS)/3_3_detail_place.odb flow/report_place.tcl flow/libraries.tcl $(SDC_FUNC),)
+
+$(FLOW_REPORTS)/place_summary.rpt: $(FLOW_REPORTS)/report.inputs
+	$(call timed,report,$(call place_and_route,flow/report_place.tcl,$(LOGS)/3_4_report.log),$(LOGS)/3_4_report.log)
+	@cat $@
+
+$(FLOW_RESULTS)/picture.inputs: $(FLOW_RESULTS)/3_3_detail_place.odb FORCE
+	$(call inputs,$(FLOW_RESULTS)/3_3_detail_place.def flow/picture.tcl,$(PICTURE_RESOLUTION))
+
+$(FLOW_RESULTS)/placed.png: $(FLOW_RESULTS)/picture.inputs
+	$(call timed,picture,PICTURE_DEF=$(FLOW_RESULTS)/3_3_detail_place.def PICTURE_FILE=$@ \
+	    $(call draw,$(LOGS)/3_5_picture.log),$(LOGS)/3_5_picture.log)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+FLOORPLAN_CHECK = $(PYTHON) flow/checks/floorplan_check.py \
+    --floorplan-def $(FLOW_RESULTS)/2_6_pdn.def --placed-def $(FLOW_RESULTS)/3_3_detail_place.def \
+    --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+check-floorplan: $(FLOW_RESULTS)/3_3_detail_place.odb
+	$(FLOORPLAN_CHECK) --settings flow/settings.mk
+
+# A settings file with known faults must make the check fail.
+check-floorplan-bad: $(FLOW_RESULTS)/3_3_detail_place.odb
+	@if $(FLOORPLAN_CHECK) --settings flow/settings.mk flow/checks/bad_settings.mk; then \
+	    echo "floorplan check passed a bad settings file"; exit 1; \
+	else echo "floorplan check failed on the bad settings file, as it must"; fi
+
+FLOW_CHECK = FLOW_CHECK_DB=$(FLOW_RESULTS)/3_3_detail_place.odb
+
+check-flow: $(FLOW_RESULTS)/3_3_detail_place.odb
+	$(call timed,flow check func,$(FLOW_CHECK) FLOW_CHECK_SDC=$(SDC_FUNC) FLOW_CHECK_EXTRA= \
+	    $(call place_and_route,flow/checks/flow_check.tcl,$(LOGS)/flow_check_func.log),$(LOGS)/flow_check_func.log)
+	$(call timed,flow check shift,$(FLOW_CHECK) FLOW_CHECK_SDC=$(SDC_SHIFT) FLOW_CHECK_EXTRA= \
+	    $(call place_and_route,flow/checks/flow_check.tcl,$(LOGS)/flow_check_shift.log),$(LOGS)/flow_check_shift.log)
+
+# A constraint that matches nothing must make the flow check fail.
+check-flow-bad: $(FLOW_RESULTS)/3_3_detail_place.odb
+	@if $(FLOW_CHECK) FLOW_CHECK_SDC=$(SDC_FUNC) FLOW_CHECK_EXTRA=flow/checks/bad_constraint.sdc \
+	    $(call place_and_route,flow/checks/flow_check.tcl,$(LOGS)/flow_check_bad.log); then \
+	    echo "flow check passed a constraint that matches nothing"; exit 1; \
+	else grep "flow check:" $(LOGS)/flow_check_bad.log; \
+	    echo "flow check failed on the bad constraint, as it must"; fi
