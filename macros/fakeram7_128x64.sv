@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// fakeram7_128x64.sv : behavioural model of the 128x64 SRAM
+// ----------------------------------------------------------------------------
+
+module fakeram7_128x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [6:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [128];
+
+  // A write cycle returns the written word on rd_out.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+        rd_out          <= wd_in;
+      end else begin
+        rd_out          <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
