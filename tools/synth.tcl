@@ -59,7 +59,8 @@ set_dont_touch [get_cells -hierarchical u_icg]
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and do not change the netlist.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 report_results
 report_checks -path_count 20 -format end

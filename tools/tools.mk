@@ -8,6 +8,7 @@
 SYNTH_TOOL           = gatesyn
 SYNTH_SCRIPT         = tools/synth.tcl
 export SYNTH_EFFORT  = medium
+export SYNTH_STAGES  = $(SYNTH_DIR)/stages
 
 # $(call synthesize,LOG): the script takes its settings from the environment
 synthesize           = $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1) 2>&1
@@ -27,6 +28,9 @@ place_and_route      = $(PNR_TOOL) $(1) > $(2) 2>&1
 # databases.
 PICTURE_TOOL         = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 PYTHON              ?= python3
+
+# The GDS is merged by KLayout's Python module.
+STREAM_PYTHON       ?= $(PYTHON_EXE)
 
 # $(call draw,LOG)
 draw                 = $(PICTURE_TOOL) flow/picture.tcl > $(1) 2>&1
