@@ -75,7 +75,8 @@
       "+test=conflicts",
       "+test=latency",
       "+test=decoder_edges"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/gardiner_pa_model.py",
