@@ -184,6 +184,86 @@ the tests or runs that cover them are listed below.
 ===========================
 
 The cache's fill and reference protocol is checked by two Murphi models,
-``murphi/cache_messages.m`` and ``murphi/lookup_pipeline.m``. Their findings,
-what each model leaves out and the tests made from their counterexamples are
-added here when the models have run.
+``murphi/cache_messages.m`` and ``murphi/lookup_pipeline.m``, described with
+their sizes and results in ``murphi/README.rst``. With the rules of section 2.5
+of the Gardiner-PA Specification both finish without error. The models hold one
+set of two ways, two lanes, two fill slots of two beats and a pending queue of
+two entries. They leave out the pseudo-LRU bits, the third lane, TILE_END items,
+bank and row selection, the crossbar and output buffer, AXI timing, resets and
+the register port. The pipeline model also has no progress proof and relies on
+deadlock detection.
+
+Findings 16 to 21 are the pipeline model's counterexamples, each found before
+its rule was in the model or with that rule taken out. In every one T1 would
+reference an invalid way, two ways would hold one block, or a triangle would be
+lost, so all are of high severity. The RTL was checked against each case and
+already held all six rules. Where no testbench run reaches a case, the model is
+its only cover, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 10 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Outcome
+     - Covered by
+   * - 16
+     - A triangle in T1 hits a resident way whose fill returned an error while
+       the pending queue is full, and waits without its reference. The head
+       releases the last references to the way, the way is invalidated, and T1
+       then references an invalid way.
+     - high
+     - Hits and allocations take their references in the first T1 cycle that
+       they can, whether or not the queue takes the triangle. Only the enqueue
+       waits.
+     - in the design
+     - no testbench run reaches this case, ``lookup_pipeline.m``
+   * - 17
+     - Lane 0 hits an unreferenced resident way, lane 1 misses in the same set,
+       and the only way with a count of zero is the one that lane 0 hits. The
+       allocation evicts lane 0's block.
+     - high
+     - A way that any lane of the triangle in T1 hits is excluded from the
+       victim choice in that cycle, although its count is still zero.
+     - in the design
+     - +test=backpressure, +test=conflicts, ``lookup_pipeline.m``,
+       ``cache_messages.m``
+   * - 18
+     - The head releases the last reference of an error block in the cycle in
+       which a lookup of that block is in T0. The compare hits, the way is
+       cleared at the same edge, and T1 references an invalid way.
+     - high
+     - The error invalidation acts in the cycle after the count reaches zero,
+       and not while T0 hits the way or T1 hits or allocates it.
+     - in the design
+     - no testbench run reaches this case, ``lookup_pipeline.m``
+   * - 19
+     - CTRL.INVALIDATE is written and the front goes idle with the last
+       triangle in T1 and no count yet nonzero. The valid bits are cleared in
+       the cycle in which T1 allocates.
+     - high
+     - The invalidation also waits until the skid buffer in front of T0, T0 and
+       T1 are empty.
+     - in the design
+     - no testbench run reaches this case, ``lookup_pipeline.m``
+   * - 20
+     - The head issues with one entry in the queue store, whose read starts. In
+       the next cycle the head and the store are empty and T1 bypasses, so the
+       read data and the bypass load the head at the same edge.
+     - high
+     - A store read marks its read data valid at the edge where the data
+       arrives, and the bypass is taken only when the head, the store and the
+       read data are all empty.
+     - in the design
+     - +test=registers, +test=resets, ``lookup_pipeline.m``
+   * - 21
+     - Two lanes of one triangle miss on the same block. Without a shared
+       allocation two ways hold one block.
+     - high
+     - Lanes that miss on one block form one group with one allocation and one
+       fill, and the way's count is set to the group's size.
+     - in the design
+     - +test=random_a, +test=errors, ``lookup_pipeline.m``

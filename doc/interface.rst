@@ -375,15 +375,18 @@ protocol violation, and the block's behaviour after it is undefined.
 
 The cache holds 64 blocks of 256 bytes (16 sets of 4 ways, set = *B*\ [3:0],
 tag = *B*\ [31:4]). A triangle vertex whose block is neither resident nor being
-filled causes one fill of that block. A vertex held for strip reuse is not looked
+filled causes one fill of that block, and two vertices of one triangle in such a
+block cause one fill between them. A vertex held for strip reuse is not looked
 up again, and reuse does not cross a record or a tile. Which blocks miss depends
 on replacement and timing, so FILL_COUNT and the fills on ARID 1 are checked
 against each other and not against a predicted number.
 
 A fill beat with an error response marks its block. Every packet that contains a
-vertex of a marked block, read or reused, carries VERTEX_ERROR. A marked block is
-invalidated once no queued triangle refers to it, so a later access fetches it
-again.
+vertex of a marked block, read or reused, carries VERTEX_ERROR. A triangle that
+finds a marked block resident uses it and does not fetch it again. A vertex is
+read only after its block's last fill beat, also when an earlier beat had an
+error. A marked block is invalidated once no triangle inside the block refers to
+it, so a later access fetches it again, while steady use keeps it resident.
 
 
 ===========
@@ -460,10 +463,11 @@ Bits not listed read 0 and ignore writes. The VERTEX_BASE shadow keeps its value
 after a VERTEX_BASE_HI write and cannot be read. A write to VERTEX_BASE_HI alone
 therefore takes the last value written to VERTEX_BASE_LO (0 after reset).
 
-An invalidation waits until no tile is in flight and no block is referenced or
-being filled, and then clears every valid bit at once. No tile starts while it
-is pending, but tile commands are still accepted into the two-entry buffer. A
-write of 1 to INVALIDATE while one is pending has no further effect.
+An invalidation waits until no tile is in flight, no triangle is being looked
+up and no block is referenced or being filled, and then clears every valid bit at
+once. No tile starts while it is pending, but tile commands are still accepted
+into the two-entry buffer. A write of 1 to INVALIDATE while one is pending has no
+further effect.
 
 7.2  Register port
 ------------------

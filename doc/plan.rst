@@ -105,7 +105,8 @@ u_decoder      record_decoder  512-bit window over the ring,    flops
                                one record step per cycle,
                                field extract in the next stage
 u_rebuilder    tri_rebuilder   running block, offset and        flops
-                               primitive ID, strip mask
+                               primitive ID, 18 buffered
+                               positions, strip mask
                                expansion and winding, reuse
                                marks
 u_lookup       vertex_lookup   LANES lanes. T0 tag compare,     64 tags in flops
@@ -155,9 +156,17 @@ Cycle  Unit                           Step
 =====  =============================  =============================================
 
 The record step is a single cycle as requirement 9 demands, so the decoder takes
-one record per cycle. The rebuilder applies at least four deltas per cycle
-whatever ``LANES`` is, and mask expansion jumps to the next set mask bit, so a
-masked-out triangle costs no cycle.
+one record per cycle.
+
+The rebuilder works out the vertex positions of a record four deltas per cycle
+from the record's first cycle, whatever ``LANES`` is, and keeps them in a buffer
+of 18 positions. This runs ahead of the triangles and does not wait for the
+lookup. Mask expansion jumps to the next set mask bit, and a triangle is sent as
+soon as its three positions are known and the item register is free. A
+triangle whose positions fall in the current cycle's four deltas takes them
+straight from the adders. A masked gap therefore costs no cycle once the
+positions behind it are known, and the triangle after it leaves one cycle after
+the previous one.
 
 2.3  Latency
 ------------
@@ -186,7 +195,9 @@ STRIP with mask 0x8000          12 cycles                    met
 Triangle 15 of a 16-triangle strip needs all 18 deltas. At four deltas per cycle
 the rebuilder has them after 5 cycles instead of 1, so the triangle leaves 12
 cycles after the step with no cycle to spare. At three deltas per cycle it would
-take 13.
+take 13. Triangle *k* of any record has its positions by the rebuilder's cycle
+ceil((*k* + 3) / 4), at most cycle 5, so after a masked gap only the rule of one
+packet time after the previous triangle applies.
 
 Seen at the ports, a record takes its step at most 5 cycles after the R handshake
 of its last stream beat (input register, ring write, ring read, window load,
@@ -245,9 +256,60 @@ A fill beat with an error response sets the block's error bit. The output keeps
 an error bit with every vertex it holds for reuse, and sets VERTEX_ERROR from all
 three vertices. The block is invalidated once its reference count reaches zero.
 
-An invalidation (CTRL.INVALIDATE) waits until no tile is in flight, every
-reference count is zero and no fill is pending, then clears every valid bit in one
-cycle. ``u_fetch`` starts no tile while the request is high.
+An invalidation (CTRL.INVALIDATE) waits until no tile is in flight, the lookup
+holds no item and every reference count is zero, then clears every valid bit in
+one cycle. ``u_fetch`` starts no tile while the request is high.
+
+Where the lookup, the fill engine and the queue head meet on one way, the
+following rules apply. The protocol models of section 10.1 check these rules. In
+two of them the RTL reaches the models' result by another path. T1 corrects T0's
+compare against an allocation at the same edge, where the pipeline model lets T0
+see the new tag. An error way is cleared one cycle after its count reaches zero
+and held while T0 hits it, where the model clears it in that cycle and lets T0
+see the clear.
+
+==============================  ================================================
+Case                            Rule
+==============================  ================================================
+Hit on a resident block with    a hit. It takes a reference and the packet
+the error bit set               carries VERTEX_ERROR. The block is fetched again
+                                only after its count has reached zero, so steady
+                                hits keep it resident
+Head read of a vertex           waits until the way's fill pending has cleared,
+                                even when its error bit is already set
+Reference release               per vertex, in the cycle after the head issues
+                                that vertex's bank read, and not when the whole
+                                triangle has issued. A reused vertex holds no
+                                reference
+References taken in T1          hits and allocations take their references in
+                                the first T1 cycle that they can, also while the
+                                pending queue is full. Only the enqueue waits
+Allocation against a hit        a way that any lane of the triangle in T1 hits
+                                is not free, although its count is still zero
+Lanes that miss on one block    share one allocation and one fill. The new
+                                way's count is the number of those lanes
+T0 against a T1 allocation      T1 drops a T0 hit on the way just replaced and
+                                takes a T0 miss on the block just allocated as a
+                                hit on the new way
+Error invalidation              in the cycle after the count has reached zero,
+                                and only if no lookup in T0 hits the way and T1
+                                neither hits nor allocates it in that cycle
+Error way allocated again       allowed while fills for other ways are
+                                outstanding, because the way's own fill has
+                                finished by then
+Error bit and fill pending      the last fill beat sets the error bit and clears
+                                fill pending at the same edge
+CTRL.INVALIDATE                 the valid bits are cleared only when the front
+                                is idle, the skid buffer in front of T0, T0 and
+                                T1 are empty and every count is zero
+Queue bypass                    T1 loads the head directly only when the head,
+                                the queue store and the store's read data are
+                                all empty. A store read marks its read data
+                                valid at the edge where the data arrives, so a
+                                read in flight blocks the bypass
+Fill completion and T1          needs no bypass into T1's free test, because a
+                                filling way always holds a reference
+==============================  ================================================
 
 2.6  Tile boundaries and errors
 -------------------------------
@@ -579,9 +641,10 @@ models the messages between lookup, fill engine and queue head, and treats an
 unexpected message as an error. ``murphi/lookup_pipeline.m`` models the lookup
 pipeline cycle by cycle, with its tables and only the stalls and bypasses of
 section 2.5. Both check ownership, data, order and deadlock. ``make model`` runs
-them outside CI. Their findings, what each leaves out, and what had to be decided
-are recorded in the Gardiner-PA Design Review, and each counterexample becomes a
-test.
+them outside CI. What had to be decided is given as the rules of section 2.5.
+The findings and what each model leaves out are recorded in the Gardiner-PA
+Design Review, with the testbench run that covers each counterexample, or the
+model where no run reaches it.
 
 10.2  Testbench runs
 --------------------

@@ -195,6 +195,9 @@ module pending_queue
   // Issue record and reference release
   // ==========================================================================
 
+  // Each vertex gives back its reference in the cycle after its bank read, so
+  // a way whose lanes are all read can be replaced while a later lane of the
+  // same triangle still waits for a fill.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid  <= '0;
@@ -203,7 +206,7 @@ module pending_queue
     end else begin
       select_valid  <= issue_lane;
       issue_valid   <= (|issue_lane) | end_done;
-      release_valid <= {LANES{triangle_done}} & ~head_entry.reuse;
+      release_valid <= issue_lane;
     end
   end
 

@@ -63,8 +63,10 @@ module reg_file
   // ---------------------------------------------------------------------------
 
   // The acknowledge and read-data hold are reset by rst_reg_n alone, so a core
-  // reset never runs an acknowledged access again; an access waits while the
-  // core is in reset.
+  // reset never runs an acknowledged access again. An access waits while either
+  // reset is asserted. During rst_reg_n the acknowledge is held low while the
+  // request level still takes clk_reg cycles to fall, so without that term a
+  // write would be repeated every cycle.
   logic        request_seen;
   logic        ack_q;
   logic        access;
@@ -79,7 +81,7 @@ module reg_file
     .q   (request_seen)
   );
 
-  assign access       = request_seen && !ack_q && rst_n;
+  assign access       = request_seen && !ack_q && rst_n && rst_reg_n;
   assign write_access = access && port_write;
 
   always_ff @(posedge clk) begin

@@ -27,18 +27,22 @@ module tri_rebuilder
     logic [3:0]            offset;
   } position_t;
 
+  localparam int CHUNKS = (RECORD_DELTAS + 3) / 4;
+
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
 
-  // progress within a record returns to zero when the record is done
+  // Positions are worked out four deltas a cycle from the record's first cycle,
+  // ahead of the triangles, so a masked gap costs no cycle. Position i is the
+  // vertex named by delta i. Progress returns to zero when the record is done.
   logic                 started_q;
-  logic [4:0]           consumed_q;
+  logic [2:0]           chunk_q;
   logic [1:0]           triangle_q;
   logic [15:0]          taken_q;
   logic                 emitted_q;
   position_t            current_q;
-  position_t            previous_q;
+  position_t            position_q [RECORD_DELTAS];
   logic [PRIM_BITS-1:0] prim_q;
   logic                 item_valid_q;
   item_t                item_q;
@@ -51,8 +55,6 @@ module tri_rebuilder
   logic                 tile_start;
   position_t            base;
   logic [PRIM_BITS-1:0] base_prim;
-  logic [15:0]          count_mask;
-  logic [15:0]          mask_left;
   logic                 is_list;
   logic                 is_strip;
   logic                 is_end;
@@ -80,60 +82,35 @@ module tri_rebuilder
     end
   end
 
-  // mask bits past the strip's count are ignored
-  assign count_mask = 16'hFFFF >> (4'd15 - record.count);
-  assign mask_left  = record.aux & count_mask & ~taken_q;
-
   assign is_list  = record.kind == KIND_LIST;
   assign is_strip = record.kind == KIND_STRIP;
   assign is_end   = record.kind == KIND_END;
 
   // ---------------------------------------------------------------------------
-  // Strip: jump to the next triangle in the mask
+  // Delta chunks
   // ---------------------------------------------------------------------------
 
-  logic [3:0] next_triangle;
-  logic       triangle_left;
-  logic [4:0] strip_deltas;
-  logic [4:0] need;
-  logic [2:0] take;
-  logic       emit;
-  logic       done;
+  logic [4:0] delta_count;
+  logic [4:0] delta_last;
+  logic [2:0] chunk_last;
+  logic       accumulate;
+  logic       chunk_final;
 
+  // LIST: 3 deltas a triangle, STRIP: n + 2
   always_comb begin
-    next_triangle = 4'd0;
-    for (int k = 15; k >= 0; k--) begin
-      if (mask_left[k]) begin
-        next_triangle = 4'(k);
-      end
-    end
-  end
-
-  assign triangle_left = mask_left != 16'd0;
-  assign strip_deltas  = {1'b0, record.count} + 5'd3;
-
-  // a triangle needs its third vertex; with no triangle left the rest of the
-  // deltas still move the position
-  assign need = triangle_left ? {1'b0, next_triangle} + 5'd3 - consumed_q
-                              : strip_deltas - consumed_q;
-
-  always_comb begin
-    take = 3'd0;
-    emit = 1'b0;
-    done = 1'b1;
+    delta_count = {1'b0, record.count} + 5'd3;
     if (is_list) begin
-      take = 3'd3;
-      emit = 1'b1;
-      done = triangle_q == record.count[1:0];
-    end else if (is_strip) begin
-      take = (need > 5'd4) ? 3'd4 : need[2:0];
-      emit = triangle_left && need <= 5'd4;
-      done = consumed_q + {2'd0, take} == strip_deltas;
+      delta_count = 5'd3 * ({3'd0, record.count[1:0]} + 5'd1);
     end
   end
 
+  assign delta_last  = delta_count - 5'd1;
+  assign chunk_last  = delta_last[4:2];
+  assign accumulate  = (is_list || is_strip) && chunk_q <= chunk_last;
+  assign chunk_final = chunk_q >= chunk_last;
+
   // ---------------------------------------------------------------------------
-  // Up to four deltas a cycle, release-1.0 rule
+  // Four deltas a cycle, release-1.0 rule
   // ---------------------------------------------------------------------------
 
   // A negative delta moves the block back by its magnitude over 16 without a
@@ -145,13 +122,19 @@ module tri_rebuilder
   logic [3:0][13:0]           high_sum;
   logic [3:0][2:0]            carry_sum;
   logic [3:0][BLOCK_BITS-1:0] partial_block;
-  position_t [4:1]            moved;
+  position_t [3:0]            moved;
+  position_t                  current_after;
 
+  // deltas past the record's last read as 0 and are never used
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      delta[i] = '0;
-      if (int'(consumed_q) + i < RECORD_DELTAS) begin
-        delta[i] = record.delta[int'(consumed_q) + i];
+    delta = '0;
+    for (int c = 0; c < CHUNKS; c++) begin
+      if (int'(chunk_q) == c) begin
+        for (int i = 0; i < 4; i++) begin
+          if (4 * c + i < RECORD_DELTAS) begin
+            delta[i] = record.delta[4 * c + i];
+          end
+        end
       end
     end
   end
@@ -177,17 +160,53 @@ module tri_rebuilder
   assign carry_sum[2] = carry_sum[1] + {2'd0, block_carry[2]};
   assign carry_sum[3] = carry_sum[2] + {2'd0, block_carry[3]};
 
-  for (genvar i = 1; i <= 4; i++) begin : g_moved
-    assign partial_block[i-1] = base.block + BLOCK_BITS'($signed(high_sum[i-1]));
-    assign moved[i].block     = partial_block[i-1] + {29'd0, carry_sum[i-1]};
-    assign moved[i].offset    = offset_after[i-1];
+  for (genvar i = 0; i < 4; i++) begin : g_moved
+    assign partial_block[i] = base.block + BLOCK_BITS'($signed(high_sum[i]));
+    assign moved[i].block   = partial_block[i] + {29'd0, carry_sum[i]};
+    assign moved[i].offset  = offset_after[i];
   end
+
+  // the running position after the record's last delta
+  assign current_after = chunk_final ? moved[delta_last[1:0]] : moved[3];
+
+  // ---------------------------------------------------------------------------
+  // Next triangle
+  // ---------------------------------------------------------------------------
+
+  logic [15:0] count_mask;
+  logic [15:0] mask_left;
+  logic [15:0] mask_later;
+  logic [3:0]  next_triangle;
+  logic        triangle_left;
+  logic [3:0]  first_index;
+
+  // mask bits past the strip's count are ignored
+  assign count_mask = 16'hFFFF >> (4'd15 - record.count);
+  assign mask_left  = record.aux & count_mask & ~taken_q;
+  assign mask_later = mask_left & (mask_left - 16'd1);
+
+  always_comb begin
+    next_triangle = 4'd0;
+    for (int k = 15; k >= 0; k--) begin
+      if (mask_left[k]) begin
+        next_triangle = 4'(k);
+      end
+    end
+  end
+
+  assign triangle_left = mask_left != 16'd0;
+  assign first_index   = is_list ? 4'd3 * {2'd0, triangle_q} : next_triangle;
 
   // ---------------------------------------------------------------------------
   // Triangle assembly
   // ---------------------------------------------------------------------------
 
-  position_t            corner [3];
+  // A corner whose position lies in this cycle's chunk comes straight from the
+  // adders, an older one from the position buffer.
+  logic [2:0][4:0]      corner_index;
+  position_t [2:0]      buffered;
+  position_t [2:0]      corner;
+  logic                 corners_ready;
   logic                 odd;
   logic                 reuse;
   logic [3:0]           list_step;
@@ -196,15 +215,22 @@ module tri_rebuilder
   item_t                end_item;
   item_t                next_item;
 
-  // the last three positions after this cycle's deltas
-  always_comb begin
-    case (take)
-      3'd1:    corner = '{previous_q, current_q, moved[1]};
-      3'd2:    corner = '{current_q, moved[1], moved[2]};
-      3'd3:    corner = '{moved[1], moved[2], moved[3]};
-      default: corner = '{moved[2], moved[3], moved[4]};
-    endcase
+  for (genvar n = 0; n < 3; n++) begin : g_corner
+    assign corner_index[n] = {1'b0, first_index} + 5'(n);
+
+    always_comb begin
+      buffered[n] = position_q[n];
+      for (int k = 1; k < 16; k++) begin
+        if (first_index == 4'(k)) begin
+          buffered[n] = position_q[n + k];
+        end
+      end
+    end
+
+    assign corner[n] = (corner_index[n][4:2] == chunk_q) ? moved[corner_index[n][1:0]] : buffered[n];
   end
+
+  assign corners_ready = corner_index[2][4:2] <= chunk_q;
 
   assign odd       = is_strip && next_triangle[0];
   assign reuse     = is_strip && next_triangle != 4'd0 && record.aux[next_triangle - 4'd1];
@@ -239,49 +265,36 @@ module tri_rebuilder
   // Progress
   // ---------------------------------------------------------------------------
 
-  logic       item_free;
-  logic       sends;
-  logic       advance;
-  logic       state_clk;
-  logic       item_clk;
-  position_t  current_next;
-  position_t  previous_next;
+  logic                 item_free;
+  logic                 emit;
+  logic                 sends;
+  logic                 done;
+  logic                 state_clk;
+  logic                 item_clk;
   logic [PRIM_BITS-1:0] prim_next;
 
-  assign item_free    = !item_valid_q || item_ready;
-  assign sends        = emit || is_end;
-  assign advance      = record_valid && (item_free || !sends);
-  assign record_ready = advance && done;
+  assign item_free = !item_valid_q || item_ready;
 
   always_comb begin
-    current_next  = base;
-    previous_next = previous_q;
-    case (take)
-      3'd1: begin
-        current_next  = moved[1];
-        previous_next = current_q;
-      end
-      3'd2: begin
-        current_next  = moved[2];
-        previous_next = moved[1];
-      end
-      3'd3: begin
-        current_next  = moved[3];
-        previous_next = moved[2];
-      end
-      3'd4: begin
-        current_next  = moved[4];
-        previous_next = moved[3];
-      end
-      default: begin
-        current_next  = base;
-      end
-    endcase
+    emit = 1'b0;
+    done = 1'b0;
+    if (is_list) begin
+      emit = corners_ready && item_free;
+      done = emit && triangle_q == record.count[1:0];
+    end else if (is_strip) begin
+      emit = triangle_left && corners_ready && item_free;
+      done = chunk_final && (emit ? mask_later == 16'd0 : !triangle_left);
+    end else if (is_end) begin
+      done = item_free;
+    end
   end
+
+  assign sends        = emit || (is_end && item_free);
+  assign record_ready = record_valid && done;
 
   always_comb begin
     prim_next = base_prim;
-    if (is_list) begin
+    if (is_list && emit) begin
       prim_next = base_prim + {20'd0, list_step} + 24'd1;
     end else if (is_strip && done) begin
       prim_next = base_prim + {19'd0, record.count} + 24'd1;
@@ -290,29 +303,55 @@ module tri_rebuilder
 
   clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (record_valid),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
 
   always_ff @(posedge state_clk) begin
-    current_q   <= current_next;
-    previous_q  <= previous_next;
-    prim_q      <= prim_next;
-    emitted_q   <= (emitted_q && !tile_start) || emit;
+    current_q <= accumulate ? current_after : base;
+    prim_q    <= prim_next;
+    emitted_q <= (emitted_q && !tile_start) || emit;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       started_q  <= 1'b0;
-      consumed_q <= 5'd0;
+      chunk_q    <= 3'd0;
       triangle_q <= 2'd0;
       taken_q    <= 16'd0;
-    end else if (advance) begin
+    end else if (record_valid) begin
       started_q  <= !done;
-      consumed_q <= done ? 5'd0 : consumed_q + {2'd0, take};
-      triangle_q <= done ? 2'd0 : triangle_q + 2'd1;
-      taken_q    <= done ? 16'd0 : taken_q | (emit ? 16'd1 << next_triangle : 16'd0);
+      chunk_q    <= done ? 3'd0 : chunk_q + {2'd0, accumulate};
+      triangle_q <= done ? 2'd0 : triangle_q + {1'b0, emit && is_list};
+      taken_q    <= done ? 16'd0 : taken_q | ((emit && is_strip) ? 16'd1 << next_triangle : 16'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Position buffer, one clock gate a chunk
+  // ---------------------------------------------------------------------------
+
+  for (genvar c = 0; c < CHUNKS; c++) begin : g_chunk
+    logic chunk_clk;
+
+    clock_gate u_chunk_gate (
+      .clk         (clk),
+      .enable      (record_valid && accumulate && chunk_q == 3'(c)),
+      .test_enable (scan_en),
+      .gated_clk   (chunk_clk)
+    );
+
+    for (genvar i = 0; i < 4; i++) begin : g_entry
+      if (4 * c + i < RECORD_DELTAS) begin : g_used
+        position_t entry_q;
+
+        always_ff @(posedge chunk_clk) begin
+          entry_q <= moved[i];
+        end
+
+        assign position_q[4 * c + i] = entry_q;
+      end
     end
   end
 
@@ -322,7 +361,7 @@ module tri_rebuilder
 
   clock_gate u_item_gate (
     .clk         (clk),
-    .enable      (advance && sends),
+    .enable      (record_valid && sends),
     .test_enable (scan_en),
     .gated_clk   (item_clk)
   );
@@ -335,7 +374,7 @@ module tri_rebuilder
     if (!rst_n) begin
       item_valid_q <= 1'b0;
     end else if (item_free) begin
-      item_valid_q <= advance && sends;
+      item_valid_q <= record_valid && sends;
     end
   end
 
