@@ -127,7 +127,7 @@ module record_decoder
   logic [1:0]          advance;
   logic [2:0]          needed;
   logic [2:0]          header_needed;
-  logic [2:0]          scope;
+  logic                header_landed;
   logic [3:0]          beat_beyond;
   logic [3:0]          beat_absent;
   logic [3:0]          beat_error;
@@ -193,7 +193,6 @@ module record_decoder
   assign advance       = end_nibble[6:5];
   assign needed        = {1'b0, advance} + {2'b00, end_nibble[4:0] != 5'd0};
   assign header_needed = (nibble_q > 5'd28) ? 3'd2 : 3'd1;
-  assign scope         = malformed ? header_needed : needed;
 
   // beats b .. b+3: past the list, not yet in the window, or marked bad
   for (genvar i = 0; i < 4; i++) begin : g_beat
@@ -215,10 +214,14 @@ module record_decoder
   assign problem_decerr = window_resp_q[beat_q[1:0] + first_problem[1:0]][0];
   assign empty_list     = first_q && beats_left_q == 12'd0;
 
+  // A header that runs into a beat not yet landed is read from a stale window
+  // slot, so the beat flags decide that case before any header field is used.
+  assign header_landed = first_problem >= header_needed;
+
   always_comb begin
     if (empty_list) begin
       outcome = STEP_END;
-    end else if (first_problem < scope) begin
+    end else if (!header_landed || (!malformed && first_problem < needed)) begin
       if (beat_beyond[first_problem[1:0]]) begin
         outcome = STEP_RAN_OUT;
       end else if (beat_absent[first_problem[1:0]]) begin
@@ -238,8 +241,8 @@ module record_decoder
   // The position registers close the one-cycle loop, so the record case is
   // decided from the needed beat count alone against flags made early.
   assign step_enable = running_q && !raw_full;
-  assign record_step = step_enable && !empty_list && !malformed && header_kind != KIND_END
-                    && first_problem >= needed;
+  assign record_step = step_enable && !empty_list && header_landed && !malformed
+                    && header_kind != KIND_END && first_problem >= needed;
   assign step        = step_enable && outcome != STEP_WAIT;
   assign tile_done   = step && outcome != STEP_RECORD;
 
