@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk : synthesis, floorplan and placement stages
+# flow.mk : stages from synthesis to the streamed layout
 # ----------------------------------------------------------------------------
 # A stage runs again only when the content of one of its inputs changes. Each
 # stage's .inputs file holds the hashes of its scripts, its settings and the
@@ -13,6 +13,8 @@ export FLOW_SCRIPTS   = flow
 export SYNTH_DIR      = $(FLOW_BUILD)/synth
 export SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_TOP).v
 export SYNTH_SDC      = $(SDC_FUNC)
+export FLOW_FINAL     = $(FLOW_BUILD)/final
+SIGNOFF_TIMING        = build/signoff-timing
 export NUM_THREADS
 LOGS                  = $(FLOW_BUILD)/logs
 
@@ -64,10 +66,10 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/2_1_floorplan.inputs
 	    --tap-distance $(TAP_DISTANCE) --output $(FLOW_RESULTS)/outline.tcl
 	$(call timed,floorplan,$(call place_and_route,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log),$(LOGS)/2_1_floorplan.log)
 
-# $(call stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
+# $(call stage,NAME,SCRIPT,PREVIOUS,SETTINGS[,MORE FILES])
 define stage
 $(FLOW_RESULTS)/$(1).inputs: $(FLOW_RESULTS)/$(3).odb FORCE
-	$$(call inputs,$(FLOW_RESULTS)/$(3).odb flow/$(2).tcl flow/libraries.tcl $(SDC_FUNC),$(4))
+	$$(call inputs,$(FLOW_RESULTS)/$(3).odb flow/$(2).tcl flow/libraries.tcl $(SDC_FUNC) $(5),$(4))
 
 $(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(1).inputs
 	$$(call timed,$(2),$$(call place_and_route,flow/$(2).tcl,$(LOGS)/$(1).log),$(LOGS)/$(1).log)
@@ -75,7 +77,7 @@ endef
 
 $(eval $(call stage,2_2_scan_swap,scan_swap,2_1_floorplan,))
 $(eval $(call stage,2_3_macros,macros,2_2_scan_swap,\
-    $(MACRO_HALO) $(BANK_CHANNEL_WIDTH) $(CLUSTER_EAST_SPACE) $(CLUSTER_NORTH_SPACE) \
+    $(MACRO_HALO) $(BANK_CHANNEL_WIDTH) $(BANK_ROW_GAP) $(CLUSTER_EAST_SPACE) $(CLUSTER_NORTH_SPACE) \
     $(RING_WEST_SPACE) $(RING_NORTH_SPACE) $(RING_CHANNEL_WIDTH)))
 $(eval $(call stage,2_4_pins,pins,2_3_macros,$(PIN_LAYERS_EAST_WEST) $(PIN_LAYERS_NORTH_SOUTH)))
 $(eval $(call stage,2_5_taps,taps,2_4_pins,$(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO)))
@@ -91,6 +93,9 @@ $(eval $(call stage,3_2_scan_stitch,scan_stitch,3_1_global_place,\
 $(eval $(call stage,3_3_detail_place,detail_place,3_2_scan_stitch,\
     $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(SLEW_MARGIN) $(CAP_MARGIN)))
 
+# ----------------------------------------------------------------------------
+# Placement reports
+# ----------------------------------------------------------------------------
 $(FLOW_REPORTS)/report.inputs: $(FLOW_RESULTS)/3_3_detail_place.odb FORCE
 	$(call inputs,$(FLOW_RESULTS)/3_3_detail_place.odb flow/report_place.tcl flow/libraries.tcl $(SDC_FUNC),)
 
@@ -104,6 +109,83 @@ $(FLOW_RESULTS)/picture.inputs: $(FLOW_RESULTS)/3_3_detail_place.odb FORCE
 $(FLOW_RESULTS)/placed.png: $(FLOW_RESULTS)/picture.inputs
 	$(call timed,picture,PICTURE_DEF=$(FLOW_RESULTS)/3_3_detail_place.def PICTURE_FILE=$@ \
 	    $(call draw,$(LOGS)/3_5_picture.log),$(LOGS)/3_5_picture.log)
+
+# ----------------------------------------------------------------------------
+# Placement timing repair
+# ----------------------------------------------------------------------------
+$(eval $(call stage,3_6_place_repair,place_repair,3_3_detail_place,\
+    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(SLEW_MARGIN) $(CAP_MARGIN) \
+    $(PLACE_SETUP_MARGIN),flow/summary.tcl))
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+$(eval $(call stage,4_1_clock_tree,clock_tree,3_6_place_repair,\
+    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) \
+    $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CLOCK_WIRE_LAYER) \
+    $(CLOCK_TRUNK_LAYERS) $(MACRO_CLOCK_PINS) $(MACRO_CLOCK_BUFFER),flow/corners.tcl flow/clock_leaves.tcl))
+
+$(eval $(call stage,4_2_clock_repair,clock_repair,4_1_clock_tree,\
+    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CLOCK_WIRE_LAYER) $(CLOCK_TRUNK_LAYERS) \
+    $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT),\
+    flow/corners.tcl flow/summary.tcl))
+
+$(eval $(call stage,4_3_shift_hold,shift_hold,4_2_clock_repair,\
+    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CLOCK_WIRE_LAYER) $(CLOCK_TRUNK_LAYERS) \
+    $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT),flow/corners.tcl flow/summary.tcl $(SDC_SHIFT)))
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+$(eval $(call stage,4_4_spares,spares,4_3_shift_hold,\
+    $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(SPARE_UNITS) $(SPARE_GATES) $(SPARE_FLOPS) $(SPARE_VT),\
+    flow/corners.tcl flow/clock_leaves.tcl))
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+$(eval $(call stage,5_1_global_route,global_route,4_4_spares,\
+    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CLOCK_TRUNK_LAYERS) $(ROUTE_ADJUSTMENT) \
+    $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CLOCK_TRUNK_NDR_LAYERS) $(SLEW_MARGIN) $(CAP_MARGIN) \
+    $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(MACRO_EDGE_VIA_LAYER) $(MACRO_EDGE_STRIP),\
+    flow/corners.tcl flow/summary.tcl))
+
+$(eval $(call stage,5_2_detail_route,detail_route,5_1_global_route,\
+    $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_TRUNK_LAYERS) $(DETAIL_ROUTE_ITERATIONS) \
+    $(MACRO_EDGE_VIA_LAYER),\
+    flow/corners.tcl))
+
+$(eval $(call stage,5_3_finish,finish,5_2_detail_route,$(FILL_CELLS),flow/corners.tcl flow/summary.tcl))
+
+# ----------------------------------------------------------------------------
+# Stream
+# ----------------------------------------------------------------------------
+FINAL_DEF     = $(FLOW_FINAL)/$(DESIGN_TOP).def
+FINAL_NETLIST = $(FLOW_FINAL)/$(DESIGN_TOP).v
+FINAL_GDS     = $(FLOW_FINAL)/$(DESIGN_TOP).gds
+TECH_LEF      = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_GDS      = $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(subst SLVT,SL,$(vt)))_220121a.gds)
+
+$(FLOW_FINAL)/stream.inputs: $(FLOW_RESULTS)/5_3_finish.odb FORCE
+	$(call inputs,$(FINAL_DEF) flow/stream_gds.py,$(CELL_VT) $(MACRO_NAMES) $(GDS_EMPTY_CELLS))
+
+$(FINAL_GDS): $(FLOW_FINAL)/stream.inputs
+	$(call timed,stream,$(STREAM_PYTHON) flow/stream_gds.py --def $(FINAL_DEF) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(CELL_GDS) --allow-empty '$(GDS_EMPTY_CELLS)' --output $@ \
+	    > $(LOGS)/6_1_stream.log 2>&1,$(LOGS)/6_1_stream.log)
+	@grep "^stream:" $(LOGS)/6_1_stream.log
+
+$(FLOW_RESULTS)/routed_picture.inputs: $(FLOW_RESULTS)/5_3_finish.odb FORCE
+	$(call inputs,$(FINAL_DEF) flow/picture.tcl,$(PICTURE_RESOLUTION))
+
+$(FLOW_RESULTS)/routed.png: $(FLOW_RESULTS)/routed_picture.inputs
+	$(call timed,routed picture,PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ \
+	    $(call draw,$(LOGS)/6_2_picture.log),$(LOGS)/6_2_picture.log)
+
+$(FLOW_RESULTS)/clock_tree.png: $(FLOW_RESULTS)/routed_picture.inputs
+	$(call timed,clock picture,PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ PICTURE_CLOCK=1 \
+	    $(call draw,$(LOGS)/6_3_clock_picture.log),$(LOGS)/6_3_clock_picture.log)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -136,3 +218,40 @@ check-flow-bad: $(FLOW_RESULTS)/3_3_detail_place.odb
 	    echo "flow check passed a constraint that matches nothing"; exit 1; \
 	else grep "flow check:" $(LOGS)/flow_check_bad.log; \
 	    echo "flow check failed on the bad constraint, as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Checks of the routed block
+# ----------------------------------------------------------------------------
+CLOCK_CHECK = $(call place_and_route,flow/checks/clock_tree_check.tcl,$(1))
+
+check-clock: $(FLOW_RESULTS)/5_3_finish.odb
+	$(call timed,clock check,CLOCK_CHECK_DB=$(FLOW_RESULTS)/5_3_finish.odb \
+	    $(call CLOCK_CHECK,$(LOGS)/clock_check.log),$(LOGS)/clock_check.log)
+	@grep "clock check:" $(LOGS)/clock_check.log
+
+# The placed block has no tree yet, so the check must fail on it.
+check-clock-bad: $(FLOW_RESULTS)/3_3_detail_place.odb
+	@if CLOCK_CHECK_DB=$(FLOW_RESULTS)/3_3_detail_place.odb $(call CLOCK_CHECK,$(LOGS)/clock_check_bad.log); then \
+	    echo "clock check passed a block without a clock tree"; exit 1; \
+	else grep "clock check:" $(LOGS)/clock_check_bad.log; \
+	    echo "clock check failed on the block without a tree, as it must"; fi
+
+VT_CHECK = $(PYTHON) flow/checks/vt_share_check.py --macros $(MACRO_NAMES) --netlist
+
+check-vt: $(FLOW_RESULTS)/5_3_finish.odb
+	$(VT_CHECK) $(FINAL_NETLIST)
+
+# The final netlist with every cell moved to SLVT must make the check fail.
+check-vt-bad: $(FLOW_RESULTS)/5_3_finish.odb
+	@mkdir -p $(FLOW_BUILD)/checks
+	@sed -E 's/_ASAP7_75t_(R|L)\b/_ASAP7_75t_SL/g' $(FINAL_NETLIST) > $(FLOW_BUILD)/checks/all_slvt.v
+	@if $(VT_CHECK) $(FLOW_BUILD)/checks/all_slvt.v; then \
+	    echo "vt check passed a netlist of SLVT cells"; exit 1; \
+	else echo "vt check failed on the SLVT netlist, as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Sign-off timing between layouts
+# ----------------------------------------------------------------------------
+signoff-timing: $(FLOW_RESULTS)/5_3_finish.odb
+	signoff run signoff/gardiner_pa.toml -j $(NUM_THREADS) --only slack,electrical,clocks \
+	    --out $(SIGNOFF_TIMING)

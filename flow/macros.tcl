@@ -58,8 +58,11 @@ set channel      [expr {$::env(BANK_CHANNEL_WIDTH)}]
 
 set cluster_east  [expr {$core_east - $::env(CLUSTER_EAST_SPACE)}]
 set cluster_west  [expr {$cluster_east - 4 * $bank_width - 2 * $channel}]
+# Stacked banks stand a small gap apart: abutted, the lowest pin of the upper
+# bank has no room for the wide-metal spacing to the lower bank's obstruction.
+set row_gap       [expr {$::env(BANK_ROW_GAP)}]
 set cluster_north [expr {$core_north - $::env(CLUSTER_NORTH_SPACE)}]
-set cluster_south [expr {$cluster_north - 4 * $bank_height}]
+set cluster_south [expr {$cluster_north - 4 * $bank_height - 3 * $row_gap}]
 
 set column_x [list \
     $cluster_west \
@@ -72,7 +75,7 @@ dict for {key inst} $banks {
     lassign $key bank half
     set column [expr {2 * ($bank / 4) + ($half eq "high")}]
     set row    [expr {$bank % 4}]
-    place $inst [lindex $column_x $column] [expr {$cluster_south + $row * $bank_height}] \
+    place $inst [lindex $column_x $column] [expr {$cluster_south + $row * ($bank_height + $row_gap)}] \
         [lindex $column_orientation $column]
 }
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture.tcl : layout picture of the placed block
+# picture.tcl : layout picture of a placed or routed block
 # ----------------------------------------------------------------------------
 
 set lef_dir $::env(PLATFORM_DIR)/lef
@@ -14,10 +14,15 @@ foreach macro $::env(MACRO_NAMES) {
 read_def $::env(PICTURE_DEF)
 
 # Cell outlines, macros, pins and the M5 and M6 straps; the rails and the upper
-# mesh would hide the placement.
-set hidden {M1 M2 M3 M4 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+# mesh would hide the placement. The clock view shows the clock nets alone.
 set options {}
-foreach layer $hidden {
-    lappend options -display_option [list Layers/$layer false]
+if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)} {
+    foreach kind {Signal Power Ground} {
+        lappend options -display_option [list Nets/$kind false]
+    }
+} else {
+    foreach layer {M1 M2 M3 M4 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+        lappend options -display_option [list Layers/$layer false]
+    }
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_FILE)

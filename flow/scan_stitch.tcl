@@ -224,9 +224,8 @@ while {[llength $leaves] > 1} {
     foreach group [split_groups $leaves $::env(SCAN_ENABLE_FANOUT)] {
         set xs [lmap item $group { lindex [iterm_point $item] 0 }]
         set ys [lmap item $group { lindex [iterm_point $item] 1 }]
-        set name scan_enable_${level}_$count
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        set buffer [odb::dbInst_create $block $buffer_master scan_enable_buffer_${level}_$count]
+        set net [odb::dbNet_create $block scan_enable_${level}_$count]
         [$buffer findITerm Y] connect $net
         foreach item $group {
             $item connect $net

@@ -34,6 +34,7 @@ export CORE_MARGIN             =  2.16
 # ----------------------------------------------------------------------------
 export MACRO_HALO              =  2
 export BANK_CHANNEL_WIDTH      =  15
+export BANK_ROW_GAP            =  0.096
 export CLUSTER_EAST_SPACE      =  30
 export CLUSTER_NORTH_SPACE     =  8
 export RING_WEST_SPACE         =  16
@@ -71,6 +72,58 @@ export SCAN_CHAINS             =  8
 export SCAN_BAND_HEIGHT        =  2.7
 export SCAN_ENABLE_BUFFER      =  BUFx4_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT      =  24
+
+# ----------------------------------------------------------------------------
+# Placement timing repair
+# ----------------------------------------------------------------------------
+# Margins in ps; the tree and the routes take back some of the setup margin.
+export PLACE_SETUP_MARGIN      =  30
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_BUFFERS             =  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER         =  BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW            =  40
+export CTS_CLUSTER_SIZE        =  24
+export CTS_CLUSTER_DIAMETER    =  40
+export CLOCK_WIRE_LAYER        =  M5
+export CLOCK_TRUNK_LAYERS      =  M5-M6
+export MACRO_CLOCK_PINS        =  clk wclk rclk
+export MACRO_CLOCK_BUFFER      =  BUFx12f_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+export SETUP_MARGIN            =  15
+export HOLD_MARGIN             =  10
+export HOLD_BUFFER_PERCENT     =  10
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+export SPARE_UNITS             =  u_rebuilder u_lookup
+export SPARE_GATES             =  NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1 INVx2 INVx2 INVx2 \
+                                  AO22x1 AO22x1 OAI21x1 XOR2x1 XOR2x1 AND2x2
+export SPARE_FLOPS             =  SDFHx1 SDFHx1
+export SPARE_VT                =  R
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export ROUTE_ADJUSTMENT        =  0.25
+export ROUTE_SETUP_MARGIN      =  10
+export CLOCK_TRUNK_NDR_LAYERS  =  M5:M6
+export MACRO_EDGE_VIA_LAYER    =  V4
+export MACRO_EDGE_STRIP        =  0.1
+export DETAIL_ROUTE_ITERATIONS =  64
+export FILL_CELLS              =  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Stream
+# ----------------------------------------------------------------------------
+# The kit's SRAMs have no layout and stay empty cells, black boxes to sign-off.
+export GDS_EMPTY_CELLS         =  fake(ram|regfile).*
 
 # ----------------------------------------------------------------------------
 # Picture
