@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# poppy.mk : testbench runs in the four-state simulator
+# simulator.mk : testbench runs in the four-state simulator
 # ----------------------------------------------------------------------------
 
 BENCH_POPPY_DIR  ?= $(BENCH_DIR)/poppy
