@@ -40,6 +40,7 @@ class Case:
         self.measured = set()
         self.resident_tiles = set()
         self.built = {}
+        self.fill_checks = []
         self.tile_id = self.random.getrandbits(16)
 
     # commands
@@ -92,6 +93,14 @@ class Case:
 
     def error_beat(self, address, response):
         self.memory.set_response(address, response)
+
+    # fills of a tile that starts with nothing in flight
+
+    def require_fill(self, tile, block):
+        self.fill_checks.append(f"R {tile} {block << 8:010x}")
+
+    def exact_fills(self, tile, count):
+        self.fill_checks.append(f"N {tile} {count}")
 
     # evaluation
 
@@ -192,6 +201,7 @@ class Case:
             for packet in result.packets:
                 lines.append(f"P {number} {packet.hex()}")
         lines.extend(self.latency_lines(model))
+        lines.extend(self.fill_checks)
         if error is None:
             lines.append("E 0 0000000000")
         else:
@@ -400,6 +410,58 @@ def warm_tile(case, region):
     return case.add_tile(builder)
 
 
+def block_number(case, index):
+    return ((case.vertex_base >> 8) + index) & 0xFFFF_FFFF
+
+
+def exact_vertices(rand, linear, blocks, same_bank=False):
+    """One vertex in each block, in distinct banks or all in one bank, reached
+    by deltas that both rules agree on. With linear None the walk starts at
+    the first vertex."""
+    for _ in range(400):
+        if same_bank:
+            bank = rand.randrange(8)
+            offsets = [bank + 8 * rand.randrange(2) for _ in blocks]
+        else:
+            offsets = rand.sample(range(16), len(blocks))
+            if len({offset & 7 for offset in offsets}) != len(blocks):
+                continue
+        vertices = [16 * block + offset for block, offset in zip(blocks, offsets)]
+        start = vertices[0] if linear is None else linear
+        deltas = deltas_through(start, vertices)
+        if walk_is_exact(start, deltas) and max(map(abs, deltas)) <= 0x7FFF:
+            return vertices
+    raise RuntimeError(f"no exact walk through blocks {blocks}")
+
+
+def directed_triangles(case, builder, triangles, per_record=1):
+    """LIST records through triangles given as (blocks, same_bank), one
+    vertex in each block. A BLOCK record goes first where no exact walk
+    reaches a triangle."""
+    rand = case.random
+    pending = []
+
+    def flush():
+        if pending:
+            builder.add(List(list(pending)))
+            pending.clear()
+
+    linear = builder.linear()
+    for blocks, same_bank in triangles:
+        try:
+            vertices = exact_vertices(rand, linear, blocks, same_bank)
+        except RuntimeError:
+            flush()
+            vertices = exact_vertices(rand, None, blocks, same_bank)
+            builder.add(Block(index_of(case, vertices[0])))
+            linear = vertices[0]
+        pending.append((rand.randrange(16), *deltas_through(linear, vertices)))
+        linear = vertices[-1]
+        if len(pending) == per_record:
+            flush()
+    flush()
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
@@ -547,6 +609,64 @@ def case_conflicts():
             builder.add(List(triangles))
         builder.end()
         case.add_tile(builder)
+
+    # An error block looked up once per chain step. PRIM records let the
+    # queue drain by one to three entries a step, so the head's release of the
+    # block's last reference moves past the next lookup of it cycle by cycle.
+    # A miss refills the queue and the sweep starts again.
+    error_block = block_number(case, 4096 + 5)
+    partners = [error_block + 16 * k for k in (1, 2, 3)]
+    fillers = [block_number(case, 4096 + k) for k in (0, 1, 2, 3, 8, 9)]
+    case.error_beat((error_block << 8) + 9 * BEAT, RESP_SLVERR)
+    builder = case.builder()
+    warm = partners + fillers
+    directed_triangles(case, builder, [([warm[k], warm[(k + 3) % 9], warm[(k + 6) % 9]], False)
+                                       for k in range(9)], per_record=3)
+    builder.end()
+    case.add_tile(builder)
+    builder = case.builder()
+    for spacing, drain in ((1, 1), (1, 2), (2, 1), (3, 1), (2, 2), (4, 1), (1, 3)):
+        for _ in range(40):
+            blocks = [error_block, rand.choice(partners + fillers), rand.choice(fillers)]
+            rand.shuffle(blocks)
+            directed_triangles(case, builder, [(blocks, False)])
+            directed_triangles(case, builder, [(rand.sample(fillers, 3), False)
+                                               for _ in range(spacing - 1)])
+            for _ in range(drain):
+                builder.add(Prim(rand.getrandbits(24)))
+    builder.end()
+    case.add_tile(builder)
+
+    # Pseudo-LRU, in every set at once, each tile with nothing in flight.
+    # The first tile fills all four ways of every set, the four blocks of a
+    # set allocated one after another. Then, in three rounds, a tile
+    # allocates a new block X in every set, the next a new block Y, and a
+    # third looks up X again. The most recently used way is never the victim,
+    # so Y never evicts X and the third tile fills nothing. Each round puts
+    # each set in another lane.
+    case.phase("drained")
+
+    def every_set(layer):
+        return [block_number(case, 8192 + 16 * layer + set_index) for set_index in range(16)]
+
+    def rotated(blocks, turn):
+        groups = [blocks[k:k + 3] for k in range(0, 15, 3)] + [[blocks[15], blocks[0], blocks[1]]]
+        return [(group[-turn:] + group[:-turn], False) for group in groups]
+
+    full = [every_set(layer)[set_index] for set_index in range(16) for layer in range(4)]
+    builder = case.builder()
+    directed_triangles(case, builder, [(full[k:k + 3], False) for k in range(0, 63, 3)]
+                       + [([full[63], full[0], full[1]], False)], per_record=4)
+    builder.end()
+    case.exact_fills(case.add_tile(builder), 64)
+    for turn in range(3):
+        first, second = every_set(4 + 2 * turn), every_set(5 + 2 * turn)
+        for blocks, fills in ((first, 16), (second, 16), (first, 0)):
+            builder = case.builder()
+            directed_triangles(case, builder, rotated(blocks, turn), per_record=4)
+            builder.end()
+            case.exact_fills(case.add_tile(builder), fills)
+    case.phase("none")
     return case
 
 
@@ -642,6 +762,31 @@ def case_errors():
             list_record(rand, builder, region_of(case, bad_strip_block - 2, 5), span=40)
     builder.end()
     case.add_tile(builder)
+
+    # Four error blocks in every set, all filling at once, so that they take
+    # the set's four ways. Three tiles over them each start with nothing in
+    # flight, after every reference to them was released, so each tile must
+    # fetch all four again.
+    case.phase("drained")
+    for set_index in range(16):
+        error_blocks = [block_number(case, 2048 + set_index + 16 * k) for k in range(4)]
+        fillers = [block_number(case, 2048 + 64 + (set_index + k) % 16) for k in (5, 9)]
+        for error_block in error_blocks:
+            case.error_beat((error_block << 8) + BEAT * rand.randrange(16),
+                            rand.choice((RESP_SLVERR, RESP_DECERR)))
+        for _ in range(3):
+            triangles = []
+            for pair in (error_blocks[:2], error_blocks[2:]):
+                blocks = pair[:]
+                blocks.insert(rand.randrange(3), rand.choice(fillers))
+                triangles.append((blocks, False))
+            builder = case.builder()
+            directed_triangles(case, builder, triangles)
+            builder.end()
+            tile = case.add_tile(builder)
+            for error_block in error_blocks:
+                case.require_fill(tile, error_block)
+    case.phase("none")
     return case
 
 
@@ -661,6 +806,43 @@ def case_registers():
         case.set_attr(attr)
         for _ in range(2):
             random_tile(case, 60, region_of(case, 0, 40), neutral=True)
+
+    # Tiles whose blocks lie in distinct sets, so that each block is filled
+    # exactly once from an empty cache. The last triangle stands alone in
+    # the last beat with END. Its vertices hit, miss, or hit in lane 0 only.
+    case.set_vertex_base(0x00_6400_0000)
+    case.set_attr(0x000)
+    case.phase("invalidation")
+    first = 0x100
+    earlier = [(0, 1, 2), (3, 4, 5), (0, 3, 5), (2, 4, 1), (5, 0, 4), (1, 2, 3)]
+    for last in ((0, 1, 2), (8, 9, 10), (0, 9, 10)):
+        builder = case.builder()
+        directed_triangles(case, builder, [([block_number(case, first + k) for k in blocks], False)
+                                           for blocks in earlier], per_record=2)
+        builder.align(0, 128)
+        before = builder.beat_count
+        directed_triangles(case, builder, [([block_number(case, first + k) for k in last], False)])
+        builder.end()
+        assert builder.beat_count == before + 1, "the last triangle and END must share one beat"
+        case.exact_fills(case.add_tile(builder), len(set(sum(earlier, ())) | set(last)))
+
+    # Four blocks in each of the 16 sets, the four of a set allocated one
+    # after another with no other access to the set between. Four such
+    # allocations take four different ways, so the tile fills every way of
+    # the cache exactly once from a cold cache. A second pass hits them all.
+    case.phase("refill")
+    rand = case.random
+    full = [block_number(case, 0x200 + set_index + 16 * k)
+            for set_index in range(16) for k in range(4)]
+    again = full[:]
+    rand.shuffle(again)
+    builder = case.builder()
+    directed_triangles(case, builder, [(full[k:k + 3], False) for k in range(0, 63, 3)]
+                       + [([full[63], full[0], full[1]], False)]
+                       + [(again[k:k + 3], False) for k in range(0, 63, 3)], per_record=4)
+    builder.end()
+    case.exact_fills(case.add_tile(builder), len(full))
+    case.phase("none")
     return case
 
 
@@ -799,6 +981,40 @@ def case_backpressure():
     for _ in range(7):
         random_tile(case, 140, region_of(case, 0, 96), neutral=True, reserved=True)
     case.empty_tile()
+
+    # The testbench holds tri_ready low from the start of each queue_full
+    # tile. Five triangles fill the output, the next (H) holds the error
+    # block's only reference at the queue head with its three vertices in one
+    # bank, and K hits the block after a swept number of fillers, so that
+    # one tile has K waiting in T1 behind the full queue.
+    error_block = block_number(case, 1024 + 6)
+    bank_mates = [block_number(case, 1024 + k) for k in (10, 11)]
+    fillers = [block_number(case, 1024 + k) for k in (0, 1, 2, 3)]
+    case.error_beat((error_block << 8) + 3 * BEAT, RESP_SLVERR)
+    builder = case.builder()
+    directed_triangles(case, builder, [(bank_mates + [fillers[k]], False) for k in range(4)]
+                       + [(fillers[:3], False), (fillers[1:], False)], per_record=3)
+    builder.end()
+    case.add_tile(builder)
+
+    case.phase("queue_full")
+    newcomer = error_block
+    for lane in range(3):
+        for gap in range(56, 73):
+            head = bank_mates[:]
+            head.insert(lane, error_block)
+            tail = []
+            for _ in range(2):
+                newcomer += 16
+                tail.append(([newcomer] + case.random.sample(fillers, 2), False))
+                tail.append(([error_block] + case.random.sample(fillers, 2), False))
+            builder = case.builder()
+            filler = [(case.random.sample(fillers, 3), False) for _ in range(5 + gap)]
+            directed_triangles(case, builder, filler[:5] + [(head, True)] + filler[5:]
+                               + [([error_block] + fillers[:2], False)] + tail, per_record=4)
+            builder.end()
+            case.require_fill(case.add_tile(builder), error_block)
+    case.phase("none")
     return case
 
 

@@ -68,11 +68,14 @@ module axi_read_slave
     burst = bursts[id][0];
     if (longint'(burst.ready_cycle) > cycle)
       return 1'b0;
+    // a held list beat waits for its release cycle
+    address = burst.address + {28'h0, burst.sent, 4'h0};
+    if (id == 0 && address == held_beat && cycle < held_beat_release)
+      return 1'b0;
     if (id != 0 || !hold_latency_beats)
       return 1'b1;
 
     // latency run: a measured beat waits until every earlier packet has left
-    address = burst.address + {28'h0, burst.sent, 4'h0};
     if (cycle < stream_hold)
       return 1'b0;
     if (latency_tile.exists(address)) begin
@@ -139,8 +142,10 @@ module axi_read_slave
         burst.sent        = '0;
         burst.ready_cycle = 64'(cycle + latency_min + draw(latency_max - latency_min + 1));
         bursts[axi_arid].push_back(burst);
-        if (axi_arid == 2'd1)
+        if (axi_arid == 2'd1) begin
           fills_seen++;
+          fill_log.push_back(axi_araddr);
+        end
       end
       arready_q <= next_ready(arready_mode, arready_percent, !arready_q);
 

@@ -383,6 +383,58 @@ module gardiner_pa_tb;
     note($sformatf("core reset: sending tiles again from tile %0d", first));
   endtask
 
+  // ---------------------------------------------------------------- tiles started with nothing in flight
+  // Tiles of the drained and queue_full phases are sent only once every
+  // earlier packet has left, and the fills of each are checked against its
+  // R and N lines before the next tile is sent. A queue_full tile also holds
+  // tri_ready low long enough for its triangles to fill the output, the
+  // pending queue and the lookup behind it.
+  localparam int QUEUE_FULL_HOLD = 500;
+
+  int idle_tile = -1;
+
+  task automatic start_tile(int tile);
+    string phase = tile_phase[tile];
+    bit    alone = (phase == "drained" || phase == "queue_full");
+    if (!alone && idle_tile < 0)
+      return;
+    while (!u_tiles.idle() || accepted.size() != 0)
+      @(posedge clk);
+    check_idle_fills();
+    if (!alone)
+      return;
+    fill_log.delete();
+    idle_tile = tile;
+
+    // set away from the clock edge at which the sink counts the hold down
+    if (phase == "queue_full") begin
+      @(negedge clk);
+      if (tri_ready_hold < QUEUE_FULL_HOLD)
+        tri_ready_hold = QUEUE_FULL_HOLD;
+    end
+  endtask
+
+  function automatic void check_idle_fills();
+    int        tile = idle_tile;
+    bit [39:0] required[$];
+    if (tile < 0)
+      return;
+    idle_tile = -1;
+    if (fills_required.exists(tile))
+      required = fills_required[tile];
+    foreach (required[i]) begin
+      bit found = 1'b0;
+      foreach (fill_log[k])
+        if (fill_log[k] == required[i])
+          found = 1'b1;
+      if (!found)
+        fail($sformatf("tile %0d, sent with nothing in flight, did not fill block %010h", tile, required[i]));
+    end
+    if (fills_exact.exists(tile) && fill_log.size() != fills_exact[tile])
+      fail($sformatf("tile %0d, sent with nothing in flight, made %0d fills, expected %0d (first %010h)",
+                     tile, fill_log.size(), fills_exact[tile], (fill_log.size() > 0) ? fill_log[0] : '0));
+  endfunction
+
   task automatic run_program();
     step_t step;
     forever begin
@@ -391,14 +443,17 @@ module gardiner_pa_tb;
         continue;
       end
       if (program_step >= steps.size()) begin
-        if (program_tiles_done() && u_tiles.idle())
+        if (program_tiles_done() && u_tiles.idle()) begin
+          check_idle_fills();
           break;
+        end
         @(posedge clk);
         continue;
       end
       step = steps[program_step];
       case (step.kind)
         STEP_TILE: begin
+          start_tile(int'(step.value));
           send_queue.push_back(int'(step.value));
           program_step++;
         end
@@ -776,7 +831,8 @@ module gardiner_pa_tb;
         @(posedge clk);
       if (traffic_done)
         break;
-      tri_ready_hold = 100;
+      if (tri_ready_hold < 100)
+        tri_ready_hold = 100;
       while (tri_ready_hold > 0)
         @(posedge clk);
       tri_ready_mode = READY_ALWAYS;
@@ -985,6 +1041,116 @@ module gardiner_pa_tb;
     reg_write_value(REG_AXI_ATTR, 32'h0);
   endtask
 
+  // CTRL.INVALIDATE written while the last triangle of a tile is in the
+  // lookup. The tile's last beat holds only that triangle and END and is
+  // released at a swept number of cycles around the write's request. Each
+  // block of an invalidation or refill tile is filled exactly once from a
+  // cold cache (its N line), so after every invalidation the next copy must
+  // fill the same blocks as the run from a cold cache did.
+  task automatic registers_invalidation_timing();
+    int tiles[$];
+    int refill[$];
+
+    foreach (tile_phase[t])
+      if (!tile_probe[t] && tile_phase[t] == "invalidation")
+        tiles.push_back(t);
+      else if (!tile_probe[t] && tile_phase[t] == "refill")
+        refill.push_back(t);
+    if (tiles.size() != 3 || refill.size() != 1)
+      fail($sformatf("the case holds %0d invalidation and %0d refill tiles, expected 3 and 1",
+                     tiles.size(), refill.size()));
+
+    // every way of the cache, filled and invalidated twice
+    foreach (refill[i]) begin
+      bit [39:0] cold[$];
+      cold_run(refill[i], cold);
+      for (int round = 0; round < 2; round++) begin
+        fill_log.delete();
+        send_and_wait('{copy_tile(refill[i])}, "refill tile after an invalidation");
+        check_refill(refill[i], cold, $sformatf("round %0d", round));
+        reg_write_value(REG_CTRL, 32'h1);
+        wait_invalidation("invalidation after a refill tile");
+      end
+    end
+
+    foreach (tiles[i]) begin
+      int        tile      = tiles[i];
+      bit [39:0] last_beat = {tile_command[tile][35:0], 4'h0}
+                             + {24'h0, tile_command[tile][47:36] - 12'd1, 4'h0};
+      bit [39:0] cold[$];
+      int        copy;
+
+      cold_run(tile, cold);
+      for (int offset = 0; offset <= 32; offset++) begin
+        bit [31:0] rdata;
+        bit        cut;
+        longint    start;
+
+        copy = copy_tile(tile);
+        fill_log.delete();
+        held_beat         = last_beat;
+        held_beat_release = 64'h7fff_ffff_ffff_ffff;
+        send_queue.push_back(copy);
+        start = cycle;
+        while (progress[copy] < expected[copy].size() - 2 && cycle - start < 20000)
+          @(posedge clk);
+        settle(30);
+
+        // the request rises at the second clk_reg edge from here
+        u_register.acquire();
+        @(posedge clk_reg);
+        fork
+          u_register.transfer(1'b1, REG_CTRL, 32'h1, rdata, cut);
+          begin
+            repeat (offset) @(posedge clk);
+            held_beat_release = cycle + 1;
+          end
+        join
+        u_register.release_port();
+        wait_tiles('{copy}, "timed invalidation tile");
+        wait_invalidation($sformatf("invalidation timed %0d cycles after the beat hold", offset));
+        held_beat = '1;
+        check_refill(tile, cold, $sformatf("offset %0d", offset));
+      end
+
+      // the last invalidation emptied the cache as well
+      fill_log.delete();
+      send_and_wait('{copy_tile(tile)}, "timed invalidation tile, run after the sweep");
+      check_refill(tile, cold, "after the sweep");
+    end
+    program_base(40'h0);
+    reg_write_value(REG_AXI_ATTR, 32'h0);
+  endtask
+
+  // Runs a copy of the tile between two invalidations and returns its fills.
+  task automatic cold_run(int tile, output bit [39:0] cold[$]);
+    program_base(tile_base[tile]);
+    reg_write_value(REG_AXI_ATTR, {20'h0, tile_attr[tile]});
+    reg_write_value(REG_CTRL, 32'h1);
+    wait_invalidation("invalidation before a cold run");
+    fill_log.delete();
+    send_and_wait('{copy_tile(tile)}, "cold run");
+    cold = fill_log;
+    cold.sort();
+    for (int k = 1; k < cold.size(); k++)
+      if (cold[k] == cold[k - 1])
+        fail($sformatf("tile %0d filled block %010h twice from a cold cache", tile, cold[k]));
+    if (!fills_exact.exists(tile) || cold.size() != fills_exact[tile])
+      fail($sformatf("tile %0d made %0d fills from a cold cache, expected %0d", tile, cold.size(),
+                     fills_exact.exists(tile) ? fills_exact[tile] : -1));
+    reg_write_value(REG_CTRL, 32'h1);
+    wait_invalidation("invalidation after a cold run");
+  endtask
+
+  function automatic void check_refill(int tile, bit [39:0] cold[$], string what);
+    bit [39:0] seen[$] = fill_log;
+    seen.sort();
+    if (seen != cold)
+      fail($sformatf("tile %0d %s: %0d fills after an invalidation, %0d from a cold cache (first %010h, cold %010h)",
+                     tile, what, seen.size(), cold.size(), (seen.size() > 0) ? seen[0] : '0,
+                     (cold.size() > 0) ? cold[0] : '0));
+  endfunction
+
   // The mirrors change only under the port's ownership, so they are read
   // while it is held.
   task automatic locked_check(bit [7:0] address, string what);
@@ -1090,6 +1256,8 @@ module gardiner_pa_tb;
     note("registers: invalidation");
     clear_counters(1'b1);
     registers_invalidation();
+    note("registers: invalidation against the last triangle of a tile");
+    registers_invalidation_timing();
     check_counts_exact("counts over the invalidation runs");
     note("registers: case traffic with accesses alongside");
 
@@ -1180,8 +1348,10 @@ module gardiner_pa_tb;
     int        slot;
     bit [31:0] value;
     baseline_t window;
+    longint    sample;
     bit        kept;
     bit        cleared;
+    bit        consistent;
 
     u_register.setup_cycles = 2;
     u_register.hold_cycles  = 2;
@@ -1217,37 +1387,46 @@ module gardiner_pa_tb;
     u_register.setup_cycles = 0;
     expect_register(REG_ID, ID_VALUE, "first access after rst_reg_n");
 
-    // A cut clear is done at most once, inside the reset window. Where both
-    // outcomes fit the counts, later checks allow either.
+    // A cut clear is done at most once, inside the reset window. One cut
+    // before reg_req rose is never done, one acknowledged is done, and one
+    // cut with the request raised may be either. The low bounds are taken
+    // before the read, because the history ring is shorter than an access.
     if (kind == 4) begin
       window.triangles_high = triangles_seen;
       window.ends_high      = ends_seen;
       window.fills_high     = fills_seen;
       settle(20);
-      slot = lagged_slot();
+      sample = triangles_history[lagged_slot()];
       reg_read_value(REG_TRIANGLE_COUNT, value);
-      kept    = triangles_fit(value, baseline, slot);
-      cleared = triangles_fit(value, window, slot);
+      kept    = triangles_fit(value, baseline, sample);
+      cleared = triangles_fit(value, window, sample);
       note($sformatf("CLEAR_COUNTERS cut at phase %0d: TRIANGLE_COUNT %0d, %0d to %0d if kept, %0d to %0d if cleared, %0d triangle packets during the reset",
-                     phase, value, triangles_history[slot] - baseline.triangles_high,
-                     triangles_seen - baseline.triangles_low, triangles_history[slot] - window.triangles_high,
-                     triangles_seen - window.triangles_low, reset_window_triangles));
-      if (!kept && !cleared) begin
-        fail($sformatf("TRIANGLE_COUNT reads %0d after a CLEAR_COUNTERS cut at phase %0d", value, phase));
+                     phase, value, sample - baseline.triangles_high, triangles_seen - baseline.triangles_low,
+                     sample - window.triangles_high, triangles_seen - window.triangles_low,
+                     reset_window_triangles));
+      if (phase == PHASE_SETUP)
+        consistent = kept;
+      else if (phase >= PHASE_ACKED)
+        consistent = cleared;
+      else
+        consistent = kept || cleared;
 
-        // count on from the value read, so that one fault is reported once
-        baseline.triangles_low  = triangles_history[slot] - value;
+      // count on from the value read, so that one fault is reported once
+      if (!consistent) begin
+        fail($sformatf("TRIANGLE_COUNT reads %0d after a CLEAR_COUNTERS cut at phase %0d (%s)", value, phase,
+                       (phase == PHASE_SETUP) ? "must be kept" : (phase >= PHASE_ACKED) ? "must be cleared" : "either"));
+        baseline.triangles_low  = sample - value;
         baseline.triangles_high = triangles_seen - value;
-      end else if (cleared && !kept)
+      end else if (cleared && (phase >= PHASE_ACKED || !kept))
         baseline = window;
-      else if (cleared && kept)
+      else if (cleared && phase == PHASE_REQUEST)
         baseline = widen(baseline, window);
     end
     check_counters("counters after rst_reg_n");
   endtask
 
-  function automatic bit triangles_fit(bit [31:0] value, baseline_t clear, int slot);
-    longint low  = triangles_history[slot] - clear.triangles_high;
+  function automatic bit triangles_fit(bit [31:0] value, baseline_t clear, longint sample);
+    longint low  = sample - clear.triangles_high;
     longint high = triangles_seen - clear.triangles_low;
     if (low < 0)
       low = 0;

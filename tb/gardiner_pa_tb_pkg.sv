@@ -84,6 +84,8 @@ package gardiner_pa_tb_pkg;
   bit [39:0]  latency_beat [longint];
   int         latency_tile  [bit [39:0]];
   int         latency_index [bit [39:0]];
+  bit [39:0]  fills_required [int][$];
+  int         fills_exact    [int];
   int         expected_error_kind    = 0;
   bit [39:0]  expected_error_address = '0;
   bit         expected_error_given   = 1'b0;
@@ -114,6 +116,7 @@ package gardiner_pa_tb_pkg;
   bit         fill_burst_open   = 1'b0;
   longint     stream_beat_cycle [bit [39:0]];
   longint     stream_request_cycle [bit [39:0]];
+  bit [39:0]  fill_log[$];
 
   // ---------------------------------------------------------------- knobs
   int         latency_min        = 4;
@@ -128,6 +131,10 @@ package gardiner_pa_tb_pkg;
   int         tri_ready_hold     = 0;
   int         tile_gap_percent   = 0;
   bit         hold_latency_beats = 1'b0;
+
+  // All ones is no beat address, so no beat is held.
+  bit [39:0]  held_beat          = '1;
+  longint     held_beat_release  = 0;
 
   // ---------------------------------------------------------------- reporting
   function automatic void fail(string message);
@@ -305,6 +312,18 @@ package gardiner_pa_tb_pkg;
             latency_tile[address]  = tile;
             latency_index[address] = index;
           end
+        end
+        "R": begin
+          ok = ($sscanf(line, "R %d %h", tile, address) == 2) && address[7:0] == 0
+               && tile >= 0 && tile < tile_command.size();
+          if (ok)
+            fills_required[tile].push_back(address);
+        end
+        "N": begin
+          ok = ($sscanf(line, "N %d %d", tile, index) == 2) && index >= 0
+               && tile >= 0 && tile < tile_command.size();
+          if (ok)
+            fills_exact[tile] = index;
         end
         "E": begin
           ok = ($sscanf(line, "E %h %h", value, address) == 2) && value <= 6;
