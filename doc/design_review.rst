@@ -197,8 +197,9 @@ Findings 16 to 21 are the pipeline model's counterexamples, each found before
 its rule was in the model or with that rule taken out. In every one T1 would
 reference an invalid way, two ways would hold one block, or a triangle would be
 lost, so all are of high severity. The RTL was checked against each case and
-already held all six rules. Where no testbench run reaches a case, the model is
-its only cover, as listed below.
+already held all six rules. Directed stimulus in the named bench runs reaches
+every case at the ports. The bench sees only the consequences (wrong data or
+flag, a hang, a wrong number of fills), so the model stays the proof.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +221,7 @@ its only cover, as listed below.
        they can, whether or not the queue takes the triangle. Only the enqueue
        waits.
      - in the design
-     - no testbench run reaches this case, ``lookup_pipeline.m``
+     - +test=backpressure (queue held full behind ``tri_ready``), ``lookup_pipeline.m``
    * - 17
      - Lane 0 hits an unreferenced resident way, lane 1 misses in the same set,
        and the only way with a count of zero is the one that lane 0 hits. The
@@ -239,7 +240,7 @@ its only cover, as listed below.
      - The error invalidation acts in the cycle after the count reaches zero,
        and not while T0 hits the way or T1 hits or allocates it.
      - in the design
-     - no testbench run reaches this case, ``lookup_pipeline.m``
+     - +test=conflicts (release moved past the lookup a cycle at a time), ``lookup_pipeline.m``
    * - 19
      - CTRL.INVALIDATE is written and the front goes idle with the last
        triangle in T1 and no count yet nonzero. The valid bits are cleared in
@@ -248,7 +249,7 @@ its only cover, as listed below.
      - The invalidation also waits until the skid buffer in front of T0, T0 and
        T1 are empty.
      - in the design
-     - no testbench run reaches this case, ``lookup_pipeline.m``
+     - +test=registers (INVALIDATE timed around a tile's last beat), ``lookup_pipeline.m``
    * - 20
      - The head issues with one entry in the queue store, whose read starts. In
        the next cycle the head and the store are empty and T1 bypasses, so the

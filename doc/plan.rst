@@ -417,6 +417,19 @@ more for 8,000 flops. The planned cell area is therefore 8,000 x 0.3645 =
 0.10 um\ :sup:`2` each, about 6,900 um\ :sup:`2` in all, for about 48,000 cells.
 
 
+4.3  Measured size
+------------------
+
+The first full synthesis (run 1 in ``runs/``) gave 41,535 cells, and the RTL of
+run 2 gives 42,892 cells with 10,283 flops, against the planned 48,000 cells and
+8,000 flops. The flops are more than planned because the rebuilder keeps 18 strip
+positions ahead of emission (886 flops) and the lookup and decoder pipelines hold
+more state than the table above counts. The other cells are fewer, so the planned
+size of the block is corrected to about 43,000 cells after synthesis. Placement
+and routing add port, repair and clock buffers, which gave 50,050 placed cells in
+run 3. The locked ceiling of 96,000 synthesized cells is far away.
+
+
 ==============
 5  Floorplan
 ==============
