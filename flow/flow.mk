@@ -58,12 +58,13 @@ MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(LEF_DIR)/$(macro).lef)
 
 $(FLOW_RESULTS)/2_1_floorplan.inputs: $(SYNTH_NETLIST) FORCE
 	$(call inputs,$(SYNTH_NETLIST) $(SDC_FUNC) flow/outline.py flow/floorplan.tcl flow/libraries.tcl,\
-	    $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(TAP_DISTANCE))
+	    $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(TAP_DISTANCE) $(CORE_SIZE))
 
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/2_1_floorplan.inputs
 	$(PYTHON) flow/outline.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --margin $(CORE_MARGIN) \
-	    --tap-distance $(TAP_DISTANCE) --output $(FLOW_RESULTS)/outline.tcl
+	    --tap-distance $(TAP_DISTANCE) $(if $(CORE_SIZE),--core $(CORE_SIZE)) \
+	    --output $(FLOW_RESULTS)/outline.tcl
 	$(call timed,floorplan,$(call place_and_route,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log),$(LOGS)/2_1_floorplan.log)
 
 # $(call stage,NAME,SCRIPT,PREVIOUS,SETTINGS[,MORE FILES])

@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--aspect", type=float, required=True, help="width over height")
     parser.add_argument("--margin", type=float, required=True, help="die to core, um")
     parser.add_argument("--tap-distance", type=float, required=True)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="fixed core size in um; the utilization is then only reported")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -87,11 +89,19 @@ def main():
         width = round(core / height / SITE_WIDTH) * SITE_WIDTH
         taps = tap_area(width, height, arguments.tap_distance, sizes)
 
+    # frozen outline
+    if arguments.core:
+        width, height = arguments.core
+        if abs(height / ROW_HEIGHT - round(height / ROW_HEIGHT)) > 1e-6 \
+                or abs(width / SITE_WIDTH - round(width / SITE_WIDTH)) > 1e-6:
+            sys.exit(f"outline: core {width} x {height} um is off the row and site grid")
+        taps = tap_area(width, height, arguments.tap_distance, sizes)
+
     margin = round(arguments.margin / ROW_HEIGHT) * ROW_HEIGHT
     used = 100.0 * (cell_area + taps + macro_area) / (width * height)
     lines = [
         "# ----------------------------------------------------------------------------",
-        "# outline.tcl : core and die computed from the netlist",
+        "# outline.tcl : core and die of the block",
         "# ----------------------------------------------------------------------------",
         f"# cells {sum(masters.values()) - macro_count}, registers {registers}, macros {macro_count}",
         f"# cell area with scan {cell_area:.1f} um2, taps {taps:.1f} um2, macros {macro_area:.1f} um2",

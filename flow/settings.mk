@@ -28,6 +28,8 @@ export SYNTH_DONT_USE          =  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFAS
 export CORE_UTILIZATION        =  53
 export CORE_ASPECT             =  1.5
 export CORE_MARGIN             =  2.16
+# Outline fixed at RTL freeze (53.00% with the netlist of commit b7bde4d)
+export CORE_SIZE               =  198.180 132.300
 
 # ----------------------------------------------------------------------------
 # Macros
