@@ -452,6 +452,12 @@ core area at 53%                                  25,690 um\ :sup:`2`
 core at 1.5 to 1                                  196 x 131 um
 ================================================  ===========================
 
+The outline was fixed at RTL freeze from the netlist of run 2 (commit
+``b7bde4d``, 7,186 um\ :sup:`2` of cells with scan flops and 135 um\ :sup:`2`
+of taps): a core of 198.18 x 132.30 um at 53.00% utilization, in a die of
+202.50 x 136.62 um (27,665.55 um\ :sup:`2`) with a 2.16 um margin. Routing
+added repair and clock buffers, and run 3 ends at 55.7%.
+
 Sizing the outline before the scan swap would have left the placed design at
 55.4% once the outline was frozen. The outline is fixed at RTL freeze from the
 first synthesis.

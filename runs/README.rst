@@ -33,6 +33,7 @@ Records:
 - ``001_first_synthesis.rst``: cells by unit and the choice of ``LANES``.
 - ``002_first_placement.rst``: the first placed timing.
 - ``003_first_route.rst``: clock tree, routing and the first sign-off groups.
+- ``004_first_signoff.rst``: the first whole sign-off run, on run 3's layout.
 
 ``layout.png`` is ``build/flow/routed.png`` of run 3 (``make route``),
 reduced to 560 pixels with ImageMagick (``convert -resize 560x -colors 48``).
