@@ -19,7 +19,7 @@ include ci.mk
 
 .PHONY: synth floorplan place checks check-floorplan check-floorplan-bad check-flow check-flow-bad \
         route route-checks check-clock check-clock-bad check-vt check-vt-bad signoff-timing \
-        all signoff own-checks
+        all signoff own-checks views
 
 synth: $(SYNTH_NETLIST)
 
@@ -32,6 +32,8 @@ checks: check-floorplan check-floorplan-bad check-flow check-flow-bad
 route: $(FINAL_GDS) $(FLOW_RESULTS)/routed.png $(FLOW_RESULTS)/clock_tree.png
 
 route-checks: check-clock check-clock-bad check-vt check-vt-bad
+
+views: $(VIEWS) $(FINAL_GDS)
 
 # ---------------------------------------------------------------- whole build and sign-off
 all: route
