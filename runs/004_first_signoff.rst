@@ -3,14 +3,23 @@
 .. ----------------------------------------------------------------------------
 
 #################################
-Sign-off run 1: whole run
+Sign-off runs 1 and 2: whole runs
 #################################
 
 The whole sign-off (``signoff run signoff/gardiner_pa.toml -j 6``) was run on
 run 3's layout with the configuration of commit ``75acbdf``. It took 48
 minutes. Every check passed or had nothing to judge, except ``record``, which
-failed because ``runs/signoff.csv`` did not exist yet. A second whole run with
-``--record`` writes that file.
+failed because ``runs/signoff.csv`` did not exist yet.
+
+Sign-off run 2 repeated the whole run on the same layout with ``--record -j
+8`` (39 minutes). It gave the same figures, wrote ``runs/signoff.csv`` and
+ended:
+
+.. code-block:: text
+
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gardiner_pa: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
 
 1  Report
 =========
