@@ -5,18 +5,18 @@
 BENCH_POPPY_DIR  ?= $(BENCH_DIR)/poppy
 BENCH_POPPY_SEED ?= 1
 
-.PHONY: bench-poppy
+.PHONY: bench-four-state
 
 $(BENCH_POPPY_DIR)/files.f: $(BENCH_RTL) $(BENCH_TB) tb/files.f
 	@mkdir -p $(BENCH_POPPY_DIR)
 	@printf '%s\n' $(BENCH_KIT_CELLS) $(BENCH_RTL) $(BENCH_TB) > $@
 
-bench-poppy-%: $(BENCH_POPPY_DIR)/files.f
+bench-four-state-%: $(BENCH_POPPY_DIR)/files.f
 	@poppy sim -f $< --top $(BENCH_TOP) --seed $(BENCH_POPPY_SEED) \
 	  +test=$* +period_ns=$(BENCH_PERIOD) > $(BENCH_POPPY_DIR)/$*.log 2>&1; \
 	  $(call bench_verdict,$(BENCH_POPPY_DIR)/$*.log,$* in poppy)
 
-bench-poppy: $(BENCH_POPPY_DIR)/files.f
+bench-four-state: $(BENCH_POPPY_DIR)/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_POPPY_DIR)/$$run.log; \
