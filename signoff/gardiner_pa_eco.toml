@@ -21,8 +21,8 @@ gds   = "build/eco/final/gardiner_pa.gds"
 # ---------------------------------------------------------------- frozen layout
 [frozen]
 start  = "build/flow/final/gardiner_pa.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO changes only the block carry of the rebuilder's four delta lanes and is placed and routed incrementally into the signed-off layout, so its ports, pins, outline, clock tree and every placed cell stay as they were; the logic changes, so it is not kept"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "the ECO changes only the block carry of the rebuilder's four delta lanes and is placed and routed incrementally into the signed-off layout, so its ports, pins, outline, clock tree, every placed cell and the base layers stay as they were, and only wires and vias change; the logic changes, so it is not kept"
 
 # ---------------------------------------------------------------- power
 # No sources are named, so the supplies are fed at the block's M9 pins, where
