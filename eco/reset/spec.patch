@@ -1,0 +1,201 @@
+# ----------------------------------------------------------------------------
+# spec.patch : handshake outputs low from the fall of each reset
+# ----------------------------------------------------------------------------
+
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -517,34 +517,35 @@
+ 
+ Each reset input is asynchronous and active low, and must be held for at least 8
+ cycles of its clock with the clock running. Each passes through a two-stage
+-synchronizer in its own clock and then resets its domain synchronously. The
+-outputs that a reset clears are flops, so each is driven to 0 at the third
+-rising edge of its clock that samples the reset low, as listed below. From then
+-until the reset ends, the domain's ports accept nothing.
+-
+-==================================  =============  ============================
+-Outputs                             Reset          Driven to 0 at
+-==================================  =============  ============================
+-``tile_cmd_ready``, ``tri_valid``,  ``rst_n``      third ``clk`` edge that
+-``axi_arvalid``, ``axi_rready``                    samples ``rst_n`` low
+-``reg_ack``                         ``rst_reg_n``  third ``clk_reg`` edge that
+-                                                   samples ``rst_reg_n`` low
+-==================================  =============  ============================
+-
+-Each output is 0 at the fourth such edge and stays 0 for the rest of the
+-reset. Up to the third edge it follows the block as outside reset, so it can
+-rise at the first two edges and be high, or complete a handshake, at any of the
+-first three. A fall of
+-the reset close to an edge may be sampled at that edge or at the next one.
+-Counted from the fall itself, the outputs are therefore driven to 0 at the
+-third or the fourth edge, at most about three ``clk`` periods (3.5 ns) after
+-``rst_n`` falls. Because ``rst_n`` is also ARESETn, ``axi_arvalid`` can be high
+-at those first edges while ARESETn is low, and the Gardiner-PA Integration
+-Notes state what the fabric must do about it.
+-
+-After ``rst_n`` rises, ``tile_cmd_ready`` and ``axi_rready`` rise within 8
+-``clk`` cycles. A transfer offered in the first cycle after a reset ends is
+-taken once the port is ready.
++synchronizer in its own clock and then resets its domain synchronously. From
++the third rising edge of its clock that samples the reset low until the reset
++ends, the domain's ports accept nothing.
++
++The handshake outputs below are also gated by the reset input itself. Each is
++driven to 0 by the fall of its reset, without waiting for a clock edge, and is 0
++at every clock edge while the reset is low. A neighbour samples the output at
++its own clock edges, and the wires outside the block take the port's budget
++(section 4 of the Gardiner-PA Integration Notes). The bound is the longest delay
++from the fall at the reset pin to the fall at the output pin. It is the
++period of the neighbour's clock less that budget, so every neighbour sees the
++output low from its second clock edge after the fall of the reset.
++
++==================  =============  ==========  ==========
++Output              Reset          Budget      Bound
++==================  =============  ==========  ==========
++``tile_cmd_ready``  ``rst_n``      470 ps      706 ps
++``tri_valid``       ``rst_n``      412 ps      764 ps
++``axi_arvalid``     ``rst_n``      588 ps      588 ps
++``axi_rready``      ``rst_n``      588 ps      588 ps
++``reg_ack``         ``rst_reg_n``  4,500 ps    5,500 ps
++==================  =============  ==========  ==========
++
++The rise of a reset raises none of these outputs. The synchronizer holds the
++flops behind them in reset for two or three more edges after the reset input
++rises, so each output stays 0 until the domain's own reset has ended. After
++``rst_n`` rises, ``tile_cmd_ready`` and ``axi_rready`` rise within 8 ``clk``
++cycles. A transfer offered in the first cycle after a reset ends is taken once
++the port is ready.
+ 
+ A reset of one domain alone has the following effects.
+ 
+--- a/doc/integration.rst
++++ b/doc/integration.rst
+@@ -88,43 +88,25 @@
+ ``reg_req`` low during that reset. A core reset alone leaves the register port
+ working, and an access that arrives during it is performed once after it ends.
+ 
+-The block's reset synchronizer delays ``rst_n`` at its outputs.
+-``tile_cmd_ready``, ``tri_valid``, ``axi_arvalid`` and ``axi_rready`` are
+-driven low at the third ``clk`` edge that samples ``rst_n`` low, which is the
+-third or fourth edge after the fall (Ports and Registers document, section 8).
+-Up to that edge they act as outside reset. AXI expects a master in reset to
+-hold ARVALID low, and in these edges the block can break that rule. The table
+-gives what each neighbour can see in them and what it must do.
+-
+-===============  ==============================  ==================================
+-Neighbour        Seen in these edges             Required
+-===============  ==============================  ==================================
+-AXI fabric       ``axi_arvalid`` high with a     accept no address while ARESETn is
+-                 request, held or newly raised,  low, and hold ``axi_rvalid`` low
+-                 and ``axi_rready`` high         from its fall as AXI requires
+-tile scheduler   ``tile_cmd_ready`` high         count no command taken while
+-                                                 ``rst_n`` is low as accepted,
+-                                                 because the block drops it
+-triangle setup   ``tri_valid`` high with a       take no packet while ``rst_n`` is
+-                 packet, held or new             low, or discard it with the
+-                                                 partial tile
+-===============  ==============================  ==================================
+-
+-The safe connection gates each neighbour's own ``axi_arready``,
+-``axi_rvalid``, ``tile_cmd_valid`` and ``tri_ready`` with ``rst_n`` directly,
+-without a synchronizer, so that no handshake completes once ``rst_n`` is low.
+-The testbench's neighbours are built this way. A fabric port that cannot ignore
+-ARVALID during its reset can instead receive ``axi_arvalid`` ANDed with
+-``rst_n`` at the top, and the gate's delay then counts against the AXI budget
+-of section 4.
++The block gates its four core handshake outputs, ``tile_cmd_ready``,
++``tri_valid``, ``axi_arvalid`` and ``axi_rready``, with ``rst_n`` itself, and
++``reg_ack`` with ``rst_reg_n``. Each falls with its reset, within the bound of
++the Gardiner-PA Ports and Registers document, section 8, and stays low until the
++block's own reset has ended. A neighbour can still see an output high at its
++first clock edge after the fall, as with any reset that is asserted
++asynchronously, and sees it low from its second edge on. The fabric therefore
++sees ARVALID low from its second edge after ARESETn falls, as AXI requires of a
++master in reset. The
++neighbours need not gate their own ``axi_arready``, ``axi_rvalid``,
++``tile_cmd_valid`` and ``tri_ready`` with ``rst_n``, and the top needs no gate on
++``axi_arvalid``.
+ 
+ A pulse of ``rst_n`` shorter than one ``clk`` period can fall between two edges
+ and never reach the block's core, while it still resets the fabric's port. The
+ core then waits for reads that the fabric has dropped. The 8-cycle minimum
+-avoids this, and it leaves all four outputs low for at least four edges before
+-``rst_n`` rises. After ``rst_n`` rises the
+-synchronizer holds the core in reset for two or three more edges, so
+-``axi_arvalid`` cannot rise at the first edge after ARESETn rises.
++avoids this. After ``rst_n`` rises the synchronizer holds the core in reset for
++two or three more edges, so ``axi_arvalid`` cannot rise at the first edge after
++ARESETn rises.
+ 
+ 
+ ==================
+--- a/doc/plan.rst
++++ b/doc/plan.rst
+@@ -762,3 +762,67 @@
+ tree stay as they are. The ECO has its own sign-off configuration with the same
+ limits and a ``[frozen]`` table. Its netlist must be equivalent to the patched
+ RTL, and the workload rates must hold before and after the change.
++
++
++=============================
++12  Reset gates, release 1.1
++=============================
++
++Release 1.1 takes a second change as an ECO on the routed database of release
++1.0. In release 1.0, ``tile_cmd_ready``, ``tri_valid``, ``axi_arvalid`` and
++``axi_rready`` fell only at the third ``clk`` edge that sampled ``rst_n`` low,
++and ``reg_ack`` likewise in clk_reg, so the AXI master could hold ARVALID high
++for up to four edges of ARESETn. Each of the five outputs now passes through an
++AND gate with its raw reset input, in a wrapper (``reset_gate``) as the
++synchronizers are. The flops behind the gates are unchanged, and the core's own
++logic still reads the ungated values.
++
++12.1  Bound
++-----------
++
++The neighbours sample the outputs at their clock edges, and the port budgets of
++section 9.1 are their share of the period. An output that reaches its pin within
++the period less its budget after the fall of the reset is seen low by every
++neighbour from its second edge after the fall. The bounds below follow.
++
++==================  =============  ==========  ==========  =================================
++Output              Reset          Period      Budget      Bound
++==================  =============  ==========  ==========  =================================
++``tile_cmd_ready``  ``rst_n``      1,176 ps    470 ps      706 ps
++``tri_valid``       ``rst_n``      1,176 ps    412 ps      764 ps
++``axi_arvalid``     ``rst_n``      1,176 ps    588 ps      588 ps
++``axi_rready``      ``rst_n``      1,176 ps    588 ps      588 ps
++``reg_ack``         ``rst_reg_n``  10,000 ps   4,500 ps    5,500 ps
++==================  =============  ==========  ==========  =================================
++
++In func mode the constraints bound ``rst_n`` to the four clk outputs at one clk
++period, counted to the ports, so that each port's output delay takes off its
++budget. One clk period is the longest bound that the specification allows, so a
++bound at the pin cannot express ``reg_ack``'s 5,500 ps against its 4,500 ps
++budget, nor any output in shift mode, whose budgets are 5 ns. Those bounds are
++1,176 ps up to the gates' reset inputs, and the gate and the output buffer
++after each lie on the output's own clocked path, which is timed to its budget.
++The bounds hold for both edges of the reset. The rise cannot raise an output,
++because the synchronizer holds the flops behind the gates in reset for two or
++three more edges, and the testbench asserts it.
++
++12.2  Layout
++------------
++
++The gates are placed into the release 1.0 layout. Spare gates stand beside the
++rebuilder and the lookup (section 11), so a gate on a spare lengthens the
++output's path by the way there and back. ``tile_cmd_ready`` and ``reg_ack``
++keep their budgets through an AND2 and an AO22 spare. ``tri_valid``,
++``axi_arvalid`` and ``axi_rready`` leave at the north and east edges, 170 to
++225 um from the nearest spare, and miss their budgets through one, so each of
++their gates is a new AND2 in the filler sites beside its output buffer. Their
++reset net runs from the south edge to the north-east corner, too long for the
++input buffer of ``rst_n``, so a new buffer in the filler sites beside that
++input buffer drives it. No placed cell moves, and the outline, pins, macros and
++clock tree are those of release 1.0. The new cells change the base layers, so
++the change is not metal-only.
++
++The ECO has its own sign-off configuration,
++``signoff/gardiner_pa_reset_eco.toml``, with the same limits, a ``[frozen]``
++table against the release 1.0 database and the directed run
++``+test=reset_outputs``, which fails on release 1.0 and passes after the change.
