@@ -9,6 +9,9 @@ NUM_THREADS ?= 8
 include tools/tools.mk
 include flow/settings.mk
 include flow/flow.mk
+include eco/reset/reset.mk
+include flow/reset_eco.mk
+include flow/views.mk
 include tools/equiv.mk
 include model/model.mk
 include tb/bench.mk
@@ -21,7 +24,8 @@ include ci.mk
 .PHONY: synth floorplan place checks check-floorplan check-floorplan-bad check-flow check-flow-bad \
         route route-checks check-clock check-clock-bad check-vt check-vt-bad signoff-timing \
         all signoff own-checks views eco eco-checks eco-scan-shift eco-reset-x check-eco-clock \
-        check-eco-vt signoff-frozen signoff-eco release
+        check-eco-vt signoff-frozen signoff-eco release eco-reset reset-eco-checks reset-eco-scan-shift \
+        reset-eco-reset-x reset-eco-reset-x-routed signoff-reset-eco
 
 synth: $(SYNTH_NETLIST)
 
@@ -51,6 +55,28 @@ eco-reset-x: eco-src
 eco-checks: check-eco-clock check-eco-vt eco-scan-shift eco-reset-x equiv-eco equiv-eco-frozen \
             eco-bench eco-bench-frozen
 
+# ---------------------------------------------------------------- checks of the reset ECO
+# The four-state reset check runs on the twice-patched RTL and on the routed
+# netlist, with the copy's bench, which also checks the outputs at the fall of
+# each reset.
+RESET_ECO_RESET_PASS = 15 passed, 0 failed
+
+reset-eco-scan-shift: $(RESET_ECO_DB)
+	$(MAKE) --no-print-directory scan-shift SCAN_BUILD=build/scan-reset-eco SCAN_PLACED_DB=$(RESET_ECO_DB)
+
+reset-eco-reset-x: eco-reset-src
+	$(MAKE) --no-print-directory reset-x RESET_BUILD=build/reset-reset-eco RTL_FILES="$(RESET_ECO_RTL_FILES)" \
+	    RESET_BENCH=$(RESET_ECO_SRC)/tests/reset/reset_x_tb.sv RESET_PASS="$(RESET_ECO_RESET_PASS)"
+
+reset-eco-reset-x-routed: reset-eco-scan-shift
+	$(MAKE) --no-print-directory reset-x-placed SCAN_BUILD=build/scan-reset-eco SCAN_PLACED_DB=$(RESET_ECO_DB) \
+	    RESET_BUILD=build/reset-reset-eco RESET_BENCH=$(RESET_ECO_SRC)/tests/reset/reset_x_tb.sv \
+	    RESET_PASS="$(RESET_ECO_RESET_PASS)"
+
+reset-eco-checks: check-reset-eco-clock check-reset-eco-vt reset-eco-scan-shift reset-eco-reset-x \
+                  reset-eco-reset-x-routed equiv-reset-eco equiv-reset-eco-release eco-reset-bench \
+                  eco-reset-bench-release
+
 # ---------------------------------------------------------------- whole build and sign-off
 all: route
 
@@ -59,13 +85,16 @@ own-checks: checks route-checks scan-shift scan-shift-bad reset-x reset-x-bad eq
 # The frozen block and the ECO are signed off one after the other.
 SIGNOFF_FLAGS ?= --record
 
-signoff: signoff-frozen signoff-eco
+signoff: signoff-frozen signoff-eco signoff-reset-eco
 
 signoff-frozen: route own-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa
 
 signoff-eco: eco eco-checks
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa_eco
+
+signoff-reset-eco: eco-reset reset-eco-checks
+	signoff run $(RESET_ECO_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa_reset_eco
 
 # A release run compares its figures with the record of an earlier make signoff.
 release:

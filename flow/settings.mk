@@ -128,6 +128,20 @@ export FILL_CELLS              =  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLE
 export ECO_SWAP_ROUNDS         =  4
 
 # ----------------------------------------------------------------------------
+# Reset ECO
+# ----------------------------------------------------------------------------
+# Each gate is OUTPUT:RESET:SPARE, or OUTPUT:RESET:site for a new cell in the
+# filler sites beside the output buffer. tri_valid, axi_arvalid and axi_rready
+# miss their budgets through the spares, which stand 170 to 225 um away.
+export RESET_GATES             =  tile_cmd_ready:rst_n:spare_u_rebuilder_14 \
+                                  tri_valid:rst_n:site \
+                                  axi_arvalid:rst_n:site \
+                                  axi_rready:rst_n:site \
+                                  reg_ack:rst_reg_n:spare_u_lookup_9
+export RESET_GATE_CELL         =  AND2x2_ASAP7_75t_R
+export RESET_BUFFER_CELL       =  BUFx4f_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
 # Stream
 # ----------------------------------------------------------------------------
 # The kit's SRAMs have no layout and stay empty cells, black boxes to sign-off.
