@@ -119,13 +119,13 @@ $(EQUIV_ECO_BUILD)/patched.v: $(ECO_NETLIST) tools/equiv.mk
 	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --findings $(EQUIV_ECO_BUILD)/patched.findings \
 	    -o $@ $(ECO_RTL_FILES) > $(EQUIV_ECO_BUILD)/patched.log 2>&1,$(EQUIV_ECO_BUILD)/patched.log)
 
-# $(call equiv_eco_prepare,FOLDER,REFERENCE)
+# $(call equiv_eco_prepare,FOLDER,REFERENCE,NETLIST,STAGES)
 define equiv_eco_prepare
 	@rm -rf $(1) && mkdir -p $(1)/inputs
 	@cp $(2) $(1)/inputs/reference.v
 	@cp $(2).boxes $(1)/inputs/reference.v.boxes
-	@cp -r $(EQUIV_ECO_STAGES) $(1)/inputs/stages
-	$(PYTHON) tools/equiv_netlist.py $(EQUIV_ECO_BUILD)/eco.v $(1)/inputs/netlist.v \
+	@cp -r $(4) $(1)/inputs/stages
+	$(PYTHON) tools/equiv_netlist.py $(3) $(1)/inputs/netlist.v \
 	    --remove-port $(EQUIV_REMOVED_PORTS)
 	@sed -e "s|@TOP@|$(DESIGN_TOP)|" \
 	    -e "s|@LIBERTY_FILES@|$(call quoted_list,$(EQUIV_LIBERTY))|" \
@@ -140,13 +140,50 @@ EQUIV_ECO_INPUTS = $(EQUIV_ECO_BUILD)/eco.v $(EQUIV_ECO_BUILD)/patched.v $(EQUIV
                    tools/equiv_job.yaml.in tools/equiv_netlist.py
 
 equiv-eco: $(EQUIV_ECO_INPUTS)
-	$(call equiv_eco_prepare,$(EQUIV_ECO_BUILD)/patched,$(EQUIV_ECO_BUILD)/patched.v)
+	$(call equiv_eco_prepare,$(EQUIV_ECO_BUILD)/patched,$(EQUIV_ECO_BUILD)/patched.v,$(EQUIV_ECO_BUILD)/eco.v,$(EQUIV_ECO_STAGES))
 	$(call timed,equiv eco,$(call equiv_check,$(EQUIV_ECO_REAL)/patched),$(EQUIV_ECO_BUILD)/patched/eqcheck.out)
 	@grep -o "Verdict.*" $(EQUIV_ECO_BUILD)/patched/eqcheck.out
 
 equiv-eco-frozen: $(EQUIV_ECO_INPUTS)
-	$(call equiv_eco_prepare,$(EQUIV_ECO_BUILD)/frozen,$(EQUIV_BUILD)/reference.v)
+	$(call equiv_eco_prepare,$(EQUIV_ECO_BUILD)/frozen,$(EQUIV_BUILD)/reference.v,$(EQUIV_ECO_BUILD)/eco.v,$(EQUIV_ECO_STAGES))
 	@status=0; $(call equiv_check,$(EQUIV_ECO_REAL)/frozen) || status=$$?; \
 	grep -o "Verdict.*" $(EQUIV_ECO_BUILD)/frozen/eqcheck.out; \
 	if [ $$status -eq 1 ]; then echo "the ECO netlist differs from the frozen RTL, as it must"; \
 	else echo "equivalence of the ECO netlist with the frozen RTL gave exit $$status, not 1"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Reset ECO netlist
+# ----------------------------------------------------------------------------
+# The routed netlist of the reset ECO must equal the RTL with both patch series
+# applied, and must differ from release 1.0, the negative-delta RTL (exit 1).
+EQUIV_RESET_BUILD    = build/equiv-reset-eco
+EQUIV_RESET_REAL     = $(shell readlink -m $(EQUIV_RESET_BUILD))
+EQUIV_RESET_STAGES   = $(RESET_ECO_SYNTH_DIR)/stages
+
+.PHONY: equiv-reset-eco equiv-reset-eco-release
+
+$(EQUIV_RESET_BUILD)/eco.v: $(RESET_ECO_DB) flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call timed,reset eco netlist,NETLIST_DB=$(RESET_ECO_DB) NETLIST_FILE=$@ \
+	    $(call place_and_route,flow/write_netlist.tcl,$(EQUIV_RESET_BUILD)/write_netlist.log),$(EQUIV_RESET_BUILD)/write_netlist.log)
+
+$(EQUIV_RESET_BUILD)/patched.v: $(RESET_ECO_SYNTHESIS) tools/equiv.mk
+	@mkdir -p $(@D)
+	$(call timed,reset eco reference,$(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) \
+	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --findings $(EQUIV_RESET_BUILD)/patched.findings \
+	    -o $@ $(RESET_ECO_RTL_FILES) > $(EQUIV_RESET_BUILD)/patched.log 2>&1,$(EQUIV_RESET_BUILD)/patched.log)
+
+EQUIV_RESET_INPUTS = $(EQUIV_RESET_BUILD)/eco.v $(EQUIV_RESET_BUILD)/patched.v $(EQUIV_ECO_BUILD)/patched.v \
+                     tools/equiv_job.yaml.in tools/equiv_netlist.py
+
+equiv-reset-eco: $(EQUIV_RESET_INPUTS)
+	$(call equiv_eco_prepare,$(EQUIV_RESET_BUILD)/patched,$(EQUIV_RESET_BUILD)/patched.v,$(EQUIV_RESET_BUILD)/eco.v,$(EQUIV_RESET_STAGES))
+	$(call timed,equiv reset eco,$(call equiv_check,$(EQUIV_RESET_REAL)/patched),$(EQUIV_RESET_BUILD)/patched/eqcheck.out)
+	@grep -o "Verdict.*" $(EQUIV_RESET_BUILD)/patched/eqcheck.out
+
+equiv-reset-eco-release: $(EQUIV_RESET_INPUTS)
+	$(call equiv_eco_prepare,$(EQUIV_RESET_BUILD)/release,$(EQUIV_ECO_BUILD)/patched.v,$(EQUIV_RESET_BUILD)/eco.v,$(EQUIV_RESET_STAGES))
+	@status=0; $(call equiv_check,$(EQUIV_RESET_REAL)/release) || status=$$?; \
+	grep -o "Verdict.*" $(EQUIV_RESET_BUILD)/release/eqcheck.out; \
+	if [ $$status -eq 1 ]; then echo "the reset ECO netlist differs from the release 1.0 RTL, as it must"; \
+	else echo "equivalence of the reset ECO netlist with the release 1.0 RTL gave exit $$status, not 1"; exit 1; fi
