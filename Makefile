@@ -25,7 +25,7 @@ include ci.mk
         route route-checks check-clock check-clock-bad check-vt check-vt-bad signoff-timing \
         all signoff own-checks views eco eco-checks eco-scan-shift eco-reset-x check-eco-clock \
         check-eco-vt signoff-frozen signoff-eco release eco-reset reset-eco-checks reset-eco-scan-shift \
-        reset-eco-reset-x reset-eco-reset-x-routed signoff-reset-eco
+        reset-eco-reset-x reset-eco-reset-x-routed reset-eco-reset-x-release signoff-reset-eco
 
 synth: $(SYNTH_NETLIST)
 
@@ -73,9 +73,19 @@ reset-eco-reset-x-routed: reset-eco-scan-shift
 	    RESET_BUILD=build/reset-reset-eco RESET_BENCH=$(RESET_ECO_SRC)/tests/reset/reset_x_tb.sv \
 	    RESET_PASS="$(RESET_ECO_RESET_PASS)"
 
+# The copy's bench on the release 1.0 RTL must fail at the falls of the resets.
+RESET_RELEASE_SIM    = build/reset-reset-eco/release
+
+reset-eco-reset-x-release: eco-src eco-reset-src
+	@mkdir -p $(RESET_RELEASE_SIM)
+	@printf '%s\n' $(SIM_CLOCK_GATE_CELLS) $(ECO_RTL_FILES) $(SIM_MACROS) \
+	    $(RESET_ECO_SRC)/tests/reset/reset_x_tb.sv > $(RESET_RELEASE_SIM)/files.f
+	$(call simulate,$(RESET_RELEASE_SIM),$(RESET_TOP),)
+	$(call expect_fail,$(RESET_RELEASE_SIM),^FAIL  rst_n alone: core outputs 0 at the fall of rst_n,12 passed$(comma) 3 failed)
+
 reset-eco-checks: check-reset-eco-clock check-reset-eco-vt reset-eco-scan-shift reset-eco-reset-x \
-                  reset-eco-reset-x-routed equiv-reset-eco equiv-reset-eco-release eco-reset-bench \
-                  eco-reset-bench-release
+                  reset-eco-reset-x-routed reset-eco-reset-x-release equiv-reset-eco equiv-reset-eco-release \
+                  eco-reset-bench eco-reset-bench-release
 
 # ---------------------------------------------------------------- whole build and sign-off
 all: route

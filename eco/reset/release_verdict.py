@@ -20,11 +20,12 @@ def refuse(reason, lines=()):
     sys.exit(1)
 
 
-# A reset-output failure names one of the gated outputs as high, or as not
-# low, while its reset is low.
+# A reset-output failure names one of the gated outputs as high, as 1 at an
+# edge, or as not low, while its reset is low.
 def reset_output_failure(message):
     named = [output for output in OUTPUTS if re.search(rf"\b{output}\b", message)]
-    return bool(named) and re.search(r"\bhigh\b|\bnot low\b", message) is not None
+    level = re.search(r"\bhigh\b|\bnot low\b|\bis 1 at\b", message)
+    return bool(named) and level is not None
 
 
 def main():

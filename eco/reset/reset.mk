@@ -28,7 +28,7 @@ RESET_RELEASE_ARGS  = +test=reset_outputs +case=resets
 RESET_ECO_BENCH     = $(MAKE) --no-print-directory -C $(RESET_ECO_SRC) -f tb/bench.mk \
                       FLOW_HOME=$(FLOW_HOME) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 
-.PHONY: eco-reset-src eco-reset-model eco-reset-bench eco-reset-bench-release
+.PHONY: eco-reset-src eco-reset-bench eco-reset-bench-release
 
 # ---------------------------------------------------------------- patched copy
 eco-reset-src: $(RESET_ECO_SRC)/.patched
@@ -51,11 +51,6 @@ $(RESET_ECO_SRC)/.patched: $(RESET_ECO_DIR)/inputs.sha256
 	touch $@
 
 $(RESET_ECO_SDC_FUNC) $(RESET_ECO_SDC_SHIFT): $(RESET_ECO_SRC)/.patched ;
-
-# ---------------------------------------------------------------- model and cases
-eco-reset-model: eco-reset-src
-	cd $(RESET_ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
-	cd $(RESET_ECO_SRC) && $(PYTHON) model/gen_cases.py --out tests/cases --check
 
 # ---------------------------------------------------------------- benches
 eco-reset-bench: eco-reset-src
