@@ -18,7 +18,7 @@ RESET_ECO_EDITED     = $(RESET_ECO_SYNTH_DIR)/$(DESIGN_TOP)_edited.v
 
 .PHONY: eco-reset check-reset-eco-clock check-reset-eco-vt
 
-eco-reset: $(RESET_ECO_GDS) $(RESET_ECO_RESULTS)/routed.png $(RESET_ECO_EDITED)
+eco-reset: $(RESET_ECO_GDS) $(RESET_ECO_RESULTS)/routed.png $(RESET_ECO_EDITED) $(RESET_ECO_REPORTS)/changes.rpt
 
 # ---------------------------------------------------------------- synthesis
 # The patched RTL is synthesized as the frozen RTL was. Its stages guide the
@@ -71,6 +71,11 @@ $(RESET_ECO_RESULTS)/routed_picture.inputs: $(RESET_ECO_DB) FORCE
 $(RESET_ECO_RESULTS)/routed.png: $(RESET_ECO_RESULTS)/routed_picture.inputs
 	$(call timed,reset eco picture,PICTURE_DEF=$(RESET_ECO_DEF) PICTURE_FILE=$@ \
 	    $(call draw,$(RESET_ECO_LOGS)/6_3_picture.log),$(RESET_ECO_LOGS)/6_3_picture.log)
+
+# ---------------------------------------------------------------- changes against release 1.0
+$(RESET_ECO_REPORTS)/changes.rpt: $(RESET_ECO_DB) flow/def_changes.py
+	$(PYTHON) flow/def_changes.py $(ECO_DEF) $(RESET_ECO_DEF) > $@
+	@grep "^def changes:" $@
 
 # ---------------------------------------------------------------- checks of the layout
 check-reset-eco-clock: $(RESET_ECO_DB)

@@ -21,10 +21,8 @@ gds   = "build/eco-reset/final/gardiner_pa.gds"
 [frozen]
 start  = "build/eco/final/gardiner_pa.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_489_3647", "FILLER_489_3649", "FILLER_489_3651", "FILLER_489_3609", "FILLER_489_3611",
-          "FILLER_489_3613", "FILLER_489_2742", "FILLER_489_2744", "FILLER_489_2746", "FILLER_0_1904",
-          "FILLER_0_1906", "FILLER_0_1908", "FILLER_0_1910"]
-reason = "the ECO gates five outputs of the release 1.0 layout and routes them incrementally, so its ports, pins, outline and clock tree stay as they were and no placed cell moves. tile_cmd_ready and reg_ack take spare gates. tri_valid, axi_arvalid and axi_rready miss their port budgets through the spares, so their gates and the buffer of their reset net stand in filler sites, and the thirteen fillers listed gave way to them. The base layers therefore change, and the logic changes, so neither is kept"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the ECO gates five outputs of the release 1.0 layout and routes them incrementally, so its ports, pins, outline and clock tree stay as they were and no placed cell moves. tile_cmd_ready and reg_ack take spare gates. tri_valid, axi_arvalid and axi_rready miss their port budgets through the spares, so their gates and the buffer of their reset net stand in filler sites, where thirteen fillers gave way to them. The base layers therefore change, and the logic changes, so neither is kept. The rerouted nets change wires and vias on M1 to M7, and V7, M8, V8 and M9, which hold the power grid, stay as they were"
 
 # ---------------------------------------------------------------- power
 # No sources are named, so the supplies are fed at the block's M9 pins, where
