@@ -2,26 +2,33 @@
 # ci.mk : checks run on every landing
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG     = signoff/gardiner_pa.toml
-ECO_SIGNOFF_CONFIG = signoff/gardiner_pa_eco.toml
-CI_FUNCTION      = lock,design,bench,coverage,mutants
-CI_ECO_FUNCTION  = lock,design,bench
-CI_STEPS         = model-test cases-check ci-function eco-src eco-model ci-eco-function \
-                   eco-bench-frozen place check-flow check-flow-bad \
-                   check-floorplan check-floorplan-bad equiv ci-early
+SIGNOFF_CONFIG       = signoff/gardiner_pa.toml
+ECO_SIGNOFF_CONFIG   = signoff/gardiner_pa_eco.toml
+CI_FUNCTION          = lock,design,bench,coverage,mutants
+CI_ECO_FUNCTION      = lock,design,bench
 
-.PHONY: ci ci-function ci-eco-function ci-early
+# Three lanes run side by side, with 15 threads in all: the RTL's function
+# checks, the sources of both ECOs, and the flow through placement with its
+# checks. Each lane's steps run in order.
+CI_LANES             = 7:model-test,cases-check,ci-function \
+                       4:eco-src,eco-model,ci-eco-function,eco-bench-frozen,eco-reset-src,ci-reset-eco-function,eco-reset-bench-release \
+                       4:place,check-flow,check-flow-bad,check-floorplan,check-floorplan-bad,equiv,ci-early
+
+.PHONY: ci ci-function ci-eco-function ci-reset-eco-function ci-early
 
 ci:
-	scripts/ci_steps.sh $(CI_STEPS)
+	scripts/ci_steps.sh $(CI_LANES)
 
 # ---------------------------------------------------------------- sign-off, sources only
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(NUM_THREADS) --out build/signoff-ci
 
-# ---------------------------------------------------------------- sign-off of the ECO copy, sources only
+# ---------------------------------------------------------------- sign-off of the ECO copies, sources only
 ci-eco-function: eco-src
 	signoff run $(ECO_CONFIG) --only $(CI_ECO_FUNCTION) -j $(NUM_THREADS) --out build/signoff-ci-eco
+
+ci-reset-eco-function: eco-reset-src
+	signoff run $(RESET_ECO_CONFIG) --only $(CI_ECO_FUNCTION) -j $(NUM_THREADS) --out build/signoff-ci-reset-eco
 
 # ---------------------------------------------------------------- sign-off, placed constraints and taps
 ci-early: $(FLOW_RESULTS)/3_3_detail_place.def
