@@ -108,13 +108,13 @@ proc cell_beside {neighbour cell name} {
     if {$master eq "NULL"} {
         error "reset eco: no cell $cell"
     }
-    lassign [$neighbour getLocation] buffer_x buffer_y
-    set gate_width [$master getWidth]
+    lassign [$neighbour getLocation] neighbour_x neighbour_y
+    set cell_width [$master getWidth]
     set best {}
     set best_distance inf
     foreach row [$::block getRows] {
         set row_y [lindex [[$row getBBox] ll] 1]
-        if {abs($row_y - $buffer_y) > 4 * [[$row getSite] getHeight]} {
+        if {abs($row_y - $neighbour_y) > 4 * [[$row getSite] getHeight]} {
             continue
         }
         foreach run [filler_runs $row] {
@@ -124,14 +124,14 @@ proc cell_beside {neighbour cell name} {
             foreach filler $run {
                 lappend taken $filler
                 incr width [[$filler getMaster] getWidth]
-                if {$width >= $gate_width} {
+                if {$width >= $cell_width} {
                     break
                 }
             }
-            if {$width < $gate_width} {
+            if {$width < $cell_width} {
                 continue
             }
-            set distance [expr {abs($start - $buffer_x) + abs($row_y - $buffer_y)}]
+            set distance [expr {abs($start - $neighbour_x) + abs($row_y - $neighbour_y)}]
             if {$distance < $best_distance} {
                 set best [list $start $row_y [$row getOrient] $width $taken]
                 set best_distance $distance
@@ -144,17 +144,17 @@ proc cell_beside {neighbour cell name} {
 
     lassign $best x y orient width taken
     foreach filler $taken {
-        puts "reset eco: filler [$filler getName] removed at [micron $x] [micron $y]"
-        lappend ::removed_fillers [$filler getName]
+        lassign [$filler getLocation] filler_x filler_y
+        puts "reset eco: filler [$filler getName] removed at [micron $filler_x] [micron $filler_y]"
         odb::dbInst_destroy $filler
     }
-    set gate [odb::dbInst_create $::block $master $name]
-    $gate setOrient $orient
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
 
-    set left [expr {$width - $gate_width}]
-    set at [expr {$x + $gate_width}]
+    set left [expr {$width - $cell_width}]
+    set at [expr {$x + $cell_width}]
     foreach filler_master [lsort -decreasing -command compare_width $::filler_masters] {
         set filler_width [$filler_master getWidth]
         while {$left >= $filler_width && [string match "*_R" [$filler_master getName]]} {
@@ -169,14 +169,12 @@ proc cell_beside {neighbour cell name} {
     if {$left != 0} {
         error "reset eco: [micron $left] um left unfilled beside [$neighbour getName]"
     }
-    return $gate
+    return $inst
 }
 
 proc compare_width {first second} {
     expr {[$first getWidth] - [$second getWidth]}
 }
-
-set removed_fillers {}
 
 # The gates in filler sites stand at the block's edges, far from the reset
 # pins, so they take their reset from a buffer of their own beside the reset's
