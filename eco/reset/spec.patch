@@ -70,7 +70,7 @@
  
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -88,43 +88,25 @@
+@@ -98,43 +98,25 @@
  ``reg_req`` low during that reset. A core reset alone leaves the register port
  working, and an access that arrives during it is performed once after it ends.
  
@@ -129,9 +129,44 @@
  
  
  ==================
+@@ -195,8 +177,8 @@
+ its M9 pins to the cells and macros, with each SRAM taken at 1.5 mW. The drop of
+ the top's grid up to those pins adds to the block's, so the top must keep its own
+ drop within the part of the chip's supply budget left beyond the block's share.
+-The table gives the measured figures of sign-off's power and drop checks at TT
+-on the sustained workload.
++The table gives the measured figures of release 1.1's power and drop checks at
++TT on the sustained workload. The reset gates left them as in release 1.0.
+ 
+ =====================  ==================================================
+ Figure                 Measured (estimate)
+@@ -225,9 +207,9 @@
+ 9  Views handed over
+ =====================
+ 
+-The block is handed over from the routed database with the engineering change
+-applied. ``make views`` writes every view into ``build/handoff``. The views are
+-the following.
++The block is handed over from the routed database of release 1.1, with both
++engineering changes applied. ``make views`` writes every view into
++``build/handoff``. The views are the following.
+ 
+ ==========  ====================================================================
+ View        Contents
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -762,3 +762,67 @@
+@@ -717,6 +717,10 @@
+                         in each of the rebuilder's four lanes, in its first and
+                         later chunks, after a tile start, a BLOCK record and a
+                         previous record
+++test=reset_outputs     each reset falling at three phases of its clock while an
++                        output it gates is held high, the outputs low by the
++                        bound, at every edge of the reset and through its rise,
++                        and an access in the first cycle after it
+ ======================  =========================================================
+ 
+ The runs together stay under 40 s in the simulator. The rate goals (at least 0.99
+@@ -776,3 +780,67 @@
  tree stay as they are. The ECO has its own sign-off configuration with the same
  limits and a ``[frozen]`` table. Its netlist must be equivalent to the patched
  RTL, and the workload rates must hold before and after the change.
