@@ -92,7 +92,7 @@ all: route
 
 own-checks: checks route-checks scan-shift scan-shift-bad reset-x reset-x-bad equiv
 
-# The frozen block and the ECO are signed off one after the other.
+# The frozen block and both ECOs are signed off one after the other.
 SIGNOFF_FLAGS ?= --record
 
 signoff: signoff-frozen signoff-eco signoff-reset-eco
