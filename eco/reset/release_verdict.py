@@ -54,6 +54,9 @@ def main():
 
     seen = sorted({output for message in errors for output in OUTPUTS
                    if re.search(rf"\b{output}\b", message)})
+    missing = [output for output in OUTPUTS if output not in seen]
+    if missing:
+        refuse(f"the printed errors name no failure of {', '.join(missing)}", errors[:SHOWN])
     print(f"pass  eco-reset-bench-release: the run failed as expected ({verdict}), "
           f"{len(errors)} errors printed, all reset-output failures")
     print(f"      outputs seen high in reset: {', '.join(seen)}")

@@ -153,7 +153,7 @@
  ================  ============================================================
  
  A core reset in the resets run withdraws the tile command, resets the AXI slave
-@@ -221,6 +225,49 @@
+@@ -221,6 +225,54 @@
  the release-1.0 RTL the run fails with packet mismatches alone.
  
  
@@ -164,10 +164,12 @@
 +``axi_rready`` are gated by ``rst_n`` itself, and ``reg_ack`` by ``rst_reg_n``.
 +The reset_outputs run first sends the tiles of the resets case with
 +``axi_arready`` and ``tri_ready`` high. It then drops ``rst_reg_n`` three times
-+and ``rst_n`` twelve times, each time 10 ps after a rising edge of the reset's
-+clock, half a period after it, or 10 ps before the next one. Before each fall
-+one gated output is held high, as listed below. The run reports a fall taken
-+without its output high, since such a fall proves nothing.
++and ``rst_n`` twelve times, at three phases of the reset's clock: 10 ps after a
++rising edge, half a period after it, and 10 ps before the next one. Each phase
++takes the five outputs in the order listed below, ``rst_reg_n`` once and then
++``rst_n`` four times, before the next phase starts. Before each fall one gated
++output is held high, as listed below. The run reports a fall taken without its
++output high, since such a fall proves nothing.
 +
 +==================  ==========================================================
 +Output held high    How
@@ -192,18 +194,21 @@
 +be taken at the first edge with ``tile_cmd_ready`` high and must finish with
 +its packets. After a register-port reset, a read of AXI_ATTR is requested in the
 +first ``clk_reg`` cycle. It must return the value of the write that the reset
-+cut after its acknowledge.
++cut after its acknowledge. AXI_ATTR is then written back to 0 for the core
++resets that follow.
 +
 +On the RTL before the reset gates, whose outputs fall at the third edge of a
 +reset, the run fails in Verilator with 162 errors, all of them from these checks
-+and from the reset check of section 3. A design whose core leaves reset at the
-+first edge after the rise of ``rst_n`` fails the checks at the rise.
++and from the reset check of section 3. The testbench prints the first 40 errors,
++and with the phases taken in turn these name all five outputs. A design whose
++core leaves reset at the first edge after the rise of ``rst_n`` fails the checks
++at the rise.
 +
 +
  =========
  3  Checks
  =========
-@@ -249,9 +296,10 @@
+@@ -249,9 +301,10 @@
                                   ``tile_cmd_valid`` held with a stable payload
                                   until their handshake
  resets                           ``tile_cmd_ready``, ``tri_valid``,
@@ -217,7 +222,7 @@
                                   and ``tile_cmd_ready`` seen high within 8
                                   cycles after a core reset
  register port                    ``reg_ack`` rises only on a request and once
-@@ -272,6 +320,10 @@
+@@ -272,6 +325,10 @@
                                   register access for 100,000 cycles
  ===============================  =============================================
  
@@ -228,7 +233,7 @@
  Each major check was seen to fail once: on a changed P line and a changed E
  line of a case, and with a wrapper that corrupted the design's ports (flipped,
  dropped and repeated packets, a wrong ARSIZE and ARLEN, a withdrawn AR, a
-@@ -401,15 +453,16 @@
+@@ -401,15 +458,16 @@
  Plusarg                Meaning
  =====================  ======================================================
  +test=<run>            the run, required
@@ -294,7 +299,7 @@
        default:        run_traffic();
      endcase
      finish_run();
-@@ -1674,4 +1682,322 @@
+@@ -1674,4 +1682,324 @@
      u_register.hold_cycles  = 0;
    endtask
  
@@ -600,20 +605,22 @@
 +      return;
 +    end
 +
-+    note("reset outputs: rst_reg_n against reg_ack");
-+    for (int phase = 0; phase < 3; phase++)
++    // Each phase takes all five outputs in turn, so that on a design without
++    // the gates the errors that fail() prints before its limit name every one.
++    note("reset outputs: each phase against reg_ack, tile_cmd_ready, tri_valid, axi_arvalid and axi_rready");
++    for (int phase = 0; phase < 3; phase++) begin
 +      drop_register_reset(phase);
-+    reg_write_value(REG_AXI_ATTR, 32'h0);
 +
-+    note("reset outputs: rst_n against tile_cmd_ready, tri_valid, axi_arvalid and axi_rready");
-+    for (int index = GATED_TILE_CMD_READY; index <= GATED_AXI_RREADY; index++)
-+      for (int phase = 0; phase < 3; phase++) begin
++      // core tiles on AXI_ATTR 0
++      reg_write_value(REG_AXI_ATTR, 32'h0);
++      for (int index = GATED_TILE_CMD_READY; index <= GATED_AXI_RREADY; index++) begin
 +        int tile = copy_tile(tiles[next % tiles.size()]);
 +        bit held;
 +        next++;
 +        hold_core_output(index, tile, held);
 +        drop_core_reset(index, phase, tile, held);
 +      end
++    end
 +  endtask
 +
  endmodule
