@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. margins.rst : final margins of the frozen block and the ECO
+.. margins.rst : final margins of the frozen block and both releases
 .. ----------------------------------------------------------------------------
 
 ###########################
@@ -7,14 +7,14 @@ Gardiner-PA Final Margins
 ###########################
 
 This note gives the margins of ``gardiner_pa`` as it is handed over, for the
-frozen design and for the design with the engineering change applied. Every
-figure comes from the clean ``make signoff`` of release 1.0
-(``runs/009_release.rst``): sign-off run 3 on layout run 7 (frozen, commit
-``1d46951``) and sign-off run 5 on layout run 8 (ECO, commit ``5b68f70``),
-unless a row names another run. The
-SRAM macros have typical-only timing and power models, so every path that
-touches an SRAM, the power and the static drop are estimates. Rows marked (est.)
-rest on those models.
+frozen design, for release 1.0 (the negative-delta ECO) and for release 1.1
+(the reset gates, on release 1.0). Every figure comes from the clean ``make
+signoff`` of release 1.1 (``runs/011_release.rst``): sign-off run 8 on layout
+run 7 (frozen), run 9 on layout run 8 (release 1.0) and run 10 on layout run 9
+(release 1.1), unless a row names another run. The SRAM macros have
+typical-only timing and power models, so every path that touches an SRAM, the
+power and the static drop are estimates. Rows marked (est.) rest on those
+models.
 
 
 =============
@@ -26,28 +26,47 @@ extracted parasitics and 5% OCV, for the functional (func) and the scan shift
 (shift) modes. The limit of every row is 0. The table gives the worst slack of
 each check.
 
-==============================  =====  ======  ==========  ==========
-Check                           Mode   Corner  Frozen      ECO
-==============================  =====  ======  ==========  ==========
-Setup, register to register     func   SS      +94.8       +25.9
-Setup                           func   TT      +372.2      +372.2
-Setup                           func   FF      +420.3      +420.3
-Hold                            func   SS      +21.2       +21.2
-Hold                            func   TT      +12.7       +12.7
-Hold                            func   FF      +5.1        +5.1
-Setup                           shift  SS      +305.6      +305.6
-Hold                            shift  FF      +5.1        +5.1
-Output setup (port budget)      func   SS      +150.4      +150.4
-Output hold (port budget)       func   FF      +59.9       +59.9
-SRAM minimum period (est.)      func   SS      +1019.0     +1019.0
-Pulse width                     func   SS      +503.6      +503.6
-==============================  =====  ======  ==========  ==========
+==============================  =====  ======  ==========  ===========  ===========
+Check                           Mode   Corner  Frozen      Release 1.0  Release 1.1
+==============================  =====  ======  ==========  ===========  ===========
+Setup, register to register     func   SS      +94.8       +25.9        +25.9
+Setup                           func   TT      +288.1      +288.1       +288.3
+Setup                           func   FF      +363.5      +363.5       +362.3
+Hold                            func   SS      +21.2       +21.2        +21.0
+Hold                            func   TT      +12.7       +12.7        +12.4
+Hold                            func   FF      +5.1        +5.1         +4.9
+Setup                           shift  SS      +305.6      +305.6       +306.0
+Hold                            shift  FF      +5.1        +5.1         +4.9
+Output setup (port budget)      func   SS      +150.4      +150.4       +153.7
+Output hold (port budget)       func   FF      +59.9       +59.9        +58.6
+Reset to gated outputs (bound)  func   SS      none        none         +240.0
+SRAM minimum period (est.)      func   SS      +1019.0     +1019.0      +1019.0
+Pulse width                     func   SS      +503.6      +503.6       +503.6
+==============================  =====  ======  ==========  ===========  ===========
 
 The worst setup path of the frozen block runs from the lookup's slot state to
-the queue's write pointer, and that of the ECO through the new lane-3 carry
-gate of the rebuilder into its item register. Neither touches an SRAM. The
-worst hold path in both is the scan input ``scan_in[7]`` into the first flop of
-chain 7, in shift and in func, since the SDC of both modes times the scan input.
+the queue's write pointer, and that of both releases through the lane-3 carry
+gate of the rebuilder, on spare cells, into its item register. At TT and FF the
+worst setup path is the output ``axi_arqos[3]`` in all three. None touches an
+SRAM. The worst hold path in all three is the scan input ``scan_in[7]`` into the
+first flop of chain 7, in shift and in func, since the SDC of both modes times
+the scan input. Earlier issues of this note gave +372.2 ps and +420.3 ps for
+setup at TT and FF, which were not sign-off's figures for the whole design.
+
+Release 1.1 gates five outputs. The table gives sign-off's output setup slack
+at SS of each before and after the change, and that of the path from its reset
+to the port, counted against the bound of one clk period less the port budget.
+``reg_ack``'s reset bound ends at its gate's reset input.
+
+==================  ===============  ===============  ======================
+Output              Release 1.0      Release 1.1      Reset to the output
+==================  ===============  ===============  ======================
+``tile_cmd_ready``  +372.6           +333.9           +431.7 (706 ps bound)
+``tri_valid``       +473.5           +445.0           +417.8 (764 ps bound)
+``axi_arvalid``     +194.2           +165.6           +240.0 (588 ps bound)
+``axi_rready``      +352.1           +326.8           +244.7 (588 ps bound)
+``reg_ack``         +5,236.3         +5,033.6         +1,127.0 to the gate
+==================  ===============  ===============  ======================
 
 
 ===============
@@ -56,19 +75,19 @@ chain 7, in shift and in func, since the SDC of both modes times the scan input.
 
 The block's ``clk`` tree must reach every flop and SRAM clock pin within 350 ps
 with at most 80 ps of skew. The table gives the sign-off figures at SS and the
-project's own check (``make check-clock`` and ``make check-eco-clock``) on the
-extracted routes at SS.
+project's own check (``make check-clock``, ``make check-eco-clock`` and ``make
+check-reset-eco-clock``) on the extracted routes at SS.
 
-================================  =============  ==============  ==============
-Figure                            Limit          Frozen          ECO
-================================  =============  ==============  ==============
-Insertion, own check              <= 350 ps      274 to 308 ps   274 to 308 ps
-Skew, own check                   <= 80 ps       33.1 ps         33.1 ps
-Mean arrival, sign-off            <= 350 ps      263 ps          263 ps
-Skew, sign-off                    <= 80 ps       33 ps           33 ps
-Skew at port registers, clk       <= 58.8 ps     20.2 ps         20.2 ps
-Clock slew at the sinks, TT       <= 60 ps       29.9 ps         29.9 ps
-================================  =============  ==============  ==============
+================================  =============  ==============  ==============  ==============
+Figure                            Limit          Frozen          Release 1.0     Release 1.1
+================================  =============  ==============  ==============  ==============
+Insertion, own check              <= 350 ps      274 to 308 ps   274 to 308 ps   274 to 308 ps
+Skew, own check                   <= 80 ps       33.1 ps         33.1 ps         33.1 ps
+Mean arrival, sign-off            <= 350 ps      263 ps          263 ps          263 ps
+Skew, sign-off                    <= 80 ps       33 ps           33 ps           33 ps
+Skew at port registers, clk       <= 58.8 ps     20.2 ps         20.2 ps         20.2 ps
+Clock slew at the sinks, TT       <= 60 ps       29.9 ps         29.9 ps         30.0 ps
+================================  =============  ==============  ==============  ==============
 
 
 ======================
@@ -79,17 +98,17 @@ Power and drop are taken at TT on the sustained workload, with every SRAM at
 the power its Liberty states plus 1.5 mW. The static drop limit is 3% of
 0.70 V on each rail, from the block's M9 pins.
 
-================================  ==================  ==================
-Figure                            Frozen              ECO
-================================  ==================  ==================
-Block power (est.)                92.04 mW            92.04 mW
-SRAM power (est.)                 81.5 mW             81.5 mW
-Static drop, VDD (est.)           1.950% (13.7 mV)    1.950% (13.7 mV)
-Static drop, VSS (est.)           1.580% (11.1 mV)    1.580% (11.1 mV)
-================================  ==================  ==================
+================================  ==================  ==================  ==================
+Figure                            Frozen              Release 1.0         Release 1.1
+================================  ==================  ==================  ==================
+Block power (est.)                92.04 mW            92.04 mW            92.04 mW
+SRAM power (est.)                 81.5 mW             81.5 mW             81.5 mW
+Static drop, VDD (est.)           1.950% (13.7 mV)    1.950% (13.7 mV)    1.950% (13.7 mV)
+Static drop, VSS (est.)           1.580% (11.1 mV)    1.580% (11.1 mV)    1.580% (11.1 mV)
+================================  ==================  ==================  ==================
 
 The worst VDD node lies at bank 5's lower macro and the worst VSS node at bank
-2's lower macro in both layouts. A 10% rise of block power would keep both
+2's lower macro in all three layouts. A 10% rise of block power would keep both
 rails under 2.2%.
 
 
@@ -100,17 +119,18 @@ rails under 2.2%.
 Slew and capacitance are held to Liberty's limits (0.32 ns, 23.04 fF at the
 worst pins) in both modes at every corner. The table gives the worst pin.
 
-================================  ==================  ==================
-Figure                            Frozen              ECO
-================================  ==================  ==================
-Worst slew, SS                    222 ps              222 ps
-Worst capacitance, SS             7.14 fF             7.14 fF
-Router markers                    0                   0
-DRC, judged markers               0                   0
-LVS                               pass                pass
-================================  ==================  ==================
+================================  ==================  ==================  ==================
+Figure                            Frozen              Release 1.0         Release 1.1
+================================  ==================  ==================  ==================
+Worst slew, SS                    222 ps              222 ps              222 ps
+Worst capacitance, SS             7.14 fF             7.14 fF             7.14 fF
+Router markers                    0                   0                   0
+DRC, judged markers               0                   0                   0
+LVS                               pass                pass                pass
+================================  ==================  ==================  ==================
 
 Sign-off ran the kit's DRC deck on 59 of the die's 294 windows, and 28,152
-markers of 14 rules that stock blocks also break were not judged. Its LVS
+markers on the frozen block and 28,158 on each release, of 14 rules that stock
+blocks also break, were not judged. Its LVS
 traces the GDS's metal and vias to the cells' pins without device extraction,
 since the kit has no LVS deck. The SRAMs are black boxes to both.

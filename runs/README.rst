@@ -26,6 +26,7 @@ Run  Commit    Stage reached   WNS     TNS   Hold WNS       Overflow            
 6    f43c0c1   routed, GDS     +63.8   0     +4.8 (FF)      44 M6 edges, note   0       49,962  7,889, 55.7%
 7    1d46951   routed, GDS     +78.9   0     +4.2 (FF)      69 M6 edges, note   0       50,883  7,920, 55.8%
 8    1d46951   ECO, GDS        +10.9   0     +4.2 (FF)      incremental         0       50,883  7,920, 55.8%
+9    1969800   ECO, GDS        +10.8   0     +4.2 (FF)      incremental         0       50,887  7,920, 55.8%
 ===  ========  ==============  ======  ====  =============  ==================  ======  ======  ===========================
 
 Run 3's overflow counts global-route edges over a capacity derated by 25%;
@@ -41,7 +42,8 @@ the grid of run 5b and the placement of run 6, built by the clean ``make
 signoff`` of release 1.0, and run 8 is the ECO on it. Together the two changes
 left 69 M6 edges over the derated capacity, 36 of them in channel B and 20
 beside the queue macro, every one with free tracks. Detailed routing and the
-ECO's incremental routing closed with no marker.
+ECO's incremental routing closed with no marker. Run 9 is release 1.1, the
+reset gates on run 8, and its figures are the layout tool's, as are run 8's.
 
 Records:
 
@@ -56,7 +58,12 @@ Records:
   failing on the frozen RTL and passing on the patched copy.
 - ``008_eco.rst``: the ECO on run 7, its edits, routing and timing.
 - ``009_release.rst``: the clean ``make signoff`` and the release runs of the
-  frozen block and the ECO.
+  frozen block and the ECO, release 1.0.
+- ``010_reset_eco.rst``: release 1.1's reset gates on run 8, spares against
+  filler sites, changes, timing and checks.
+- ``011_release.rst``: the clean ``make signoff`` and the release runs of the
+  frozen block and both releases.
 
-``layout.png`` is ``build/eco/flow/routed.png`` of run 8 (``make eco``),
-reduced to 560 pixels with ImageMagick (``convert -resize 560x -colors 48``).
+``layout.png`` is ``build/eco-reset/flow/routed.png`` of run 9 (``make
+eco-reset``), reduced to 560 pixels with ImageMagick (``convert -resize 560x
+-colors 48``).

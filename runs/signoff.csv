@@ -39,3 +39,23 @@ gardiner_pa_eco,strip_triangles_per_cycle,1
 gardiner_pa_eco,synth_cells,42876
 gardiner_pa_eco,timed_endpoints,45062
 gardiner_pa_eco,wire_length_um,465337
+gardiner_pa_reset_eco,bench_lanes,3
+gardiner_pa_reset_eco,bench_list_cycles,1500
+gardiner_pa_reset_eco,bench_list_triangles,1500
+gardiner_pa_reset_eco,bench_strip_cycles,1504
+gardiner_pa_reset_eco,bench_strip_triangles,1504
+gardiner_pa_reset_eco,cell_area_um2,7919.97
+gardiner_pa_reset_eco,core_area_um2,26219.2
+gardiner_pa_reset_eco,die_area_um2,27665.5
+gardiner_pa_reset_eco,excepted_endpoints,1140
+gardiner_pa_reset_eco,exceptions,26
+gardiner_pa_reset_eco,hold_slack_ns,0.004926
+gardiner_pa_reset_eco,list_triangles_per_lane_bound,1
+gardiner_pa_reset_eco,max_delays_ns,1.176
+gardiner_pa_reset_eco,period_ns,1.176
+gardiner_pa_reset_eco,power_mw,92.0433
+gardiner_pa_reset_eco,setup_slack_ns,0.025876
+gardiner_pa_reset_eco,strip_triangles_per_cycle,1
+gardiner_pa_reset_eco,synth_cells,42881
+gardiner_pa_reset_eco,timed_endpoints,45068
+gardiner_pa_reset_eco,wire_length_um,465906
