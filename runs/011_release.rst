@@ -93,3 +93,41 @@ it must, equivalence with the twice-patched RTL and difference from release
 1.0's, the twelve bench runs on the copy, and the reset_outputs run failing on
 release 1.0 with 162 errors, all reset-output failures, naming all five
 outputs.
+
+4  Release runs
+===============
+
+With the figures recorded, ``signoff run --release -j 12`` ran in the same
+clone, one configuration at a time, with ``runs/signoff.csv`` holding the new
+rows. Sign-off run 11 on release 1.1 ended as below, its record check comparing
+22 figures with the file.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS gardiner_pa_reset_eco: 31 passed; not applicable: antenna,
+   rebuilt, levels
+
+Sign-off run 12 on release 1.0, with the base layers now held in its frozen
+table, ended as below.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS gardiner_pa_eco: 31 passed; not applicable: antenna, rebuilt,
+   levels
+
+Each release run took about an hour. The frozen block's release run was not
+repeated, for lack of time in the session. Its configuration and its layout are
+those of release 1.0's release run (sign-off run 6, SIGNOFF PASS), and run 8
+recorded the same 20 figures as that release's record.
+
+5  Hand-off views
+=================
+
+``make views NUM_THREADS=2`` in the same clone wrote the views of the release
+1.1 database into ``build/handoff``, one session a corner. The Liberty views
+carry the new combinational arcs from ``rst_n`` to the four gated clk outputs
+and from ``rst_reg_n`` to ``reg_ack``. As for release 1.0, the timing models
+leave out the exceptions with ``-to`` (``LPN-0006``), so the reset bounds stand
+in the SDC handed over with them, not in the Liberty.
