@@ -8,6 +8,11 @@ NUM_THREADS ?= 8
 
 include tools/tools.mk
 include flow/settings.mk
+# GRADE=1g builds the 1.0 GHz grade with the same stages, in its own folder.
+ifeq ($(GRADE),1g)
+include grade/settings.mk
+include tools/grade.mk
+endif
 include flow/flow.mk
 include eco/reset/reset.mk
 include flow/reset_eco.mk
@@ -19,13 +24,14 @@ include tools/simulator.mk
 include tools/scan.mk
 include murphi/model.mk
 include eco/eco.mk
+include grade/grade.mk
 include ci.mk
 
 .PHONY: synth floorplan place checks check-floorplan check-floorplan-bad check-flow check-flow-bad \
         route route-checks check-clock check-clock-bad check-vt check-vt-bad signoff-timing \
         all signoff own-checks views eco eco-checks eco-scan-shift eco-reset-x check-eco-clock \
         check-eco-vt signoff-frozen signoff-eco release eco-reset reset-eco-checks reset-eco-scan-shift \
-        reset-eco-reset-x reset-eco-reset-x-routed reset-eco-reset-x-release signoff-reset-eco
+        reset-eco-reset-x reset-eco-reset-x-routed reset-eco-reset-x-release signoff-reset-eco release-1g
 
 synth: $(SYNTH_NETLIST)
 
@@ -92,10 +98,11 @@ all: route
 
 own-checks: checks route-checks scan-shift scan-shift-bad reset-x reset-x-bad equiv
 
-# The frozen block and both ECOs are signed off one after the other.
+# The frozen block, both ECOs and the 1.0 GHz grade are signed off one after
+# the other.
 SIGNOFF_FLAGS ?= --record
 
-signoff: signoff-frozen signoff-eco signoff-reset-eco
+signoff: signoff-frozen signoff-eco signoff-reset-eco signoff-1g
 
 signoff-frozen: route own-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa
@@ -109,3 +116,6 @@ signoff-reset-eco: eco-reset reset-eco-checks
 # A release run compares its figures with the record of an earlier make signoff.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+release-1g:
+	$(MAKE) --no-print-directory signoff-1g SIGNOFF_FLAGS=--release

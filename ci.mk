@@ -7,14 +7,15 @@ ECO_SIGNOFF_CONFIG   = signoff/gardiner_pa_eco.toml
 CI_FUNCTION          = lock,design,bench,coverage,mutants
 CI_ECO_FUNCTION      = lock,design,bench
 
-# Three lanes run side by side, with 15 threads in all: the RTL's function
-# checks, the sources of both ECOs, and the flow through placement with its
-# checks. Each lane's steps run in order.
-CI_LANES             = 7:model-test,cases-check,ci-function \
-                       4:eco-src,eco-model,ci-eco-function,eco-bench-frozen,eco-reset-src,ci-reset-eco-function,eco-reset-bench-release \
-                       4:place,check-flow,check-flow-bad,check-floorplan,check-floorplan-bad,equiv,ci-early
+# Four lanes run side by side, with 15 threads in all: the RTL's function
+# checks, the sources of both ECOs, the frozen flow through placement with its
+# checks, and the 1.0 GHz grade through placement. Each lane's steps run in order.
+CI_LANES             = 6:model-test,cases-check,ci-function \
+                       3:eco-src,eco-model,ci-eco-function,eco-bench-frozen,eco-reset-src,ci-reset-eco-function,eco-reset-bench-release \
+                       3:place,check-flow,check-flow-bad,check-floorplan,check-floorplan-bad,equiv,ci-early \
+                       3:grade-design,ci-grade-function,grade-place,grade-equiv-placed,grade-early
 
-.PHONY: ci ci-function ci-eco-function ci-reset-eco-function ci-early
+.PHONY: ci ci-function ci-eco-function ci-reset-eco-function ci-grade-function ci-early
 
 ci:
 	scripts/ci_steps.sh $(CI_LANES)
@@ -29,6 +30,12 @@ ci-eco-function: eco-src
 
 ci-reset-eco-function: eco-reset-src
 	signoff run $(RESET_ECO_CONFIG) --only $(CI_ECO_FUNCTION) -j $(NUM_THREADS) --out build/signoff-ci-reset-eco
+
+# ---------------------------------------------------------------- sign-off of the 1.0 GHz grade, lock and design
+CI_GRADE_FUNCTION    = lock,design
+
+ci-grade-function: grade-design
+	signoff run $(GRADE_CONFIG) --only $(CI_GRADE_FUNCTION) -j $(NUM_THREADS) --out build/signoff-ci-grade
 
 # ---------------------------------------------------------------- sign-off, placed constraints and taps
 ci-early: $(FLOW_RESULTS)/3_3_detail_place.def

@@ -40,7 +40,7 @@ endef
 # ----------------------------------------------------------------------------
 $(SYNTH_DIR)/synth.inputs: FORCE
 	$(call inputs,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk,\
-	    $(CELL_VT) $(MACRO_NAMES) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+	    $(CELL_VT) $(MACRO_NAMES) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(SYNTH_GOAL))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	$(call timed,synth,$(call synthesize,$(LOGS)/1_synth.log),$(LOGS)/1_synth.log)
@@ -67,13 +67,17 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/2_1_floorplan.inputs
 	    --output $(FLOW_RESULTS)/outline.tcl
 	$(call timed,floorplan,$(call place_and_route,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log),$(LOGS)/2_1_floorplan.log)
 
+# A stage runs flow/SCRIPT.tcl, or the script that GRADE_SCRIPT_SCRIPT names
+# in a speed grade's settings.
+stage_script = $(or $(GRADE_SCRIPT_$(1)),flow/$(1).tcl)
+
 # $(call stage,NAME,SCRIPT,PREVIOUS,SETTINGS[,MORE FILES])
 define stage
 $(FLOW_RESULTS)/$(1).inputs: $(FLOW_RESULTS)/$(3).odb FORCE
-	$$(call inputs,$(FLOW_RESULTS)/$(3).odb flow/$(2).tcl flow/libraries.tcl $(SDC_FUNC) $(5),$(4))
+	$$(call inputs,$(FLOW_RESULTS)/$(3).odb $(call stage_script,$(2)) flow/libraries.tcl $(SDC_FUNC) $(5),$(4))
 
 $(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(1).inputs
-	$$(call timed,$(2),$$(call place_and_route,flow/$(2).tcl,$(LOGS)/$(1).log),$(LOGS)/$(1).log)
+	$$(call timed,$(2),$$(call place_and_route,$(call stage_script,$(2)),$(LOGS)/$(1).log),$(LOGS)/$(1).log)
 endef
 
 $(eval $(call stage,2_2_scan_swap,scan_swap,2_1_floorplan,))
@@ -140,7 +144,8 @@ $(eval $(call stage,4_3_shift_hold,shift_hold,4_2_clock_repair,\
 # Spare cells
 # ----------------------------------------------------------------------------
 $(eval $(call stage,4_4_spares,spares,4_3_shift_hold,\
-    $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(SPARE_UNITS) $(SPARE_GATES) $(SPARE_FLOPS) $(SPARE_VT),\
+    $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(SPARE_UNITS) $(SPARE_GATES) $(SPARE_FLOPS) $(SPARE_VT) \
+    $(SPARE_EDGES) $(SPARE_EDGE_INSET),\
     flow/corners.tcl flow/clock_leaves.tcl))
 
 # ----------------------------------------------------------------------------

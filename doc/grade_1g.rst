@@ -1,0 +1,219 @@
+.. ----------------------------------------------------------------------------
+.. grade_1g.rst : Gardiner-PA 1.0 GHz speed grade
+.. ----------------------------------------------------------------------------
+
+###############################
+Gardiner-PA 1.0 GHz Speed Grade
+###############################
+
+The 1.0 GHz grade is release 1.1 of Gardiner-PA, the primitive-list assembler
+with the reset gates on its handshake outputs, implemented again from
+synthesis to GDS for a 1.0 ns core clock. It serves the GPU's faster bin, whose
+four raster pipes run at 1.0 GHz. The outline, the pins and their order are
+release 1.1's, so the GPU top can take either grade in the same slot. The
+function is release 1.1's exactly: the grade builds from the same twice-patched
+sources and is judged by release 1.1's testbench as it stands.
+
+The 850 MHz grade (the frozen block, release 1.0 and release 1.1) is not
+changed by this grade and is still built by make. Every figure here is planned
+unless a run is named with it. The SRAMs have typical-corner Liberty only, so
+every figure that rests on them is an estimate.
+
+
+=======================
+1  Clocks and budgets
+=======================
+
+1.1  Clocks
+-----------
+
+The register port keeps its 100 MHz clock, and scan shift keeps 10 ns on both
+clocks. Uncertainty is jitter and margin in absolute terms, so it is the 850 MHz
+grade's.
+
+=========  ============  ============  ==========================
+Clock      850 MHz       1.0 GHz       Uncertainty (hold, setup)
+=========  ============  ============  ==========================
+clk        1.176 ns      1.000 ns      8 ps, 35 ps
+clk_reg    10 ns         10 ns         8 ps, 35 ps
+shift      10 ns         10 ns         8 ps, 35 ps
+=========  ============  ============  ==========================
+
+1.2  Port budgets
+-----------------
+
+Each interface keeps the share of the period that the 850 MHz grade gives it,
+so the neighbours' own budgets scale with the clock. The table gives the delay
+outside the block, which the constraints set as input and output delay.
+
+=======================  =========  ========  =========
+Interface                Share      850 MHz   1.0 GHz
+=======================  =========  ========  =========
+Tile command (west)      40%        470 ps    400 ps
+Triangle output (east)   35%        412 ps    350 ps
+AXI read (north)         50%        588 ps    500 ps
+Other functional ports   50%        588 ps    500 ps
+Register port (south)    45% of     4.5 ns    4.5 ns
+                         clk_reg
+Every port in shift      50%        5 ns      5 ns
+=======================  =========  ========  =========
+
+The crossings between clk and clk_reg keep their bound of one clk period, now
+1.0 ns, as do the paths from the reset inputs to the first stages of their
+synchronizers.
+
+1.3  Reset bounds
+-----------------
+
+A neighbour must see a gated output low at the second edge of its clock after
+the fall of the reset. One clk period minus the port's budget leaves the time
+from ``rst_n`` to the port. In ``func`` the bound of 1.0 ns is counted to the
+ports, so the output delay takes off the budget.
+
+================  ============  ===========  =========
+Output            Reset         850 MHz      1.0 GHz
+================  ============  ===========  =========
+tile_cmd_ready    rst_n         706 ps       600 ps
+tri_valid         rst_n         764 ps       650 ps
+axi_arvalid       rst_n         588 ps       500 ps
+axi_rready        rst_n         588 ps       500 ps
+reg_ack           rst_reg_n     5.5 ns       5.5 ns
+================  ============  ===========  =========
+
+The limits cap any bound at one clk period, 1.0 ns. The register requester
+leaves ``reg_ack`` 5.5 ns, which no bound of 1.0 ns to the port can state
+against its 4.5 ns budget, so the bound from ``rst_reg_n`` ends at the reset
+input of the gate, as in release 1.1. In ``shift`` the ports' 5 ns budgets leave
+no room either, and all five bounds end at the gates' reset inputs. The gates
+are named by their RTL instances (``u_tile_cmd_ready_gate`` and so on). Each is
+kept as one AND cell under its instance, and the constraints take as its reset
+input the one input that the reset port reaches, so that no bound ends a
+functional path.
+
+1.4  Clock tree, threshold voltage and hold
+-------------------------------------------
+
+The limits of the 850 MHz grade stand: insertion delay at most 350 ps and skew
+within 80 ps at the slow corner, SLVT at most 32% of the cells, and hold judged
+at the fast corner. Hold is repaired to leave at least 10 ps at the fast corner
+in sign-off, because flat timing at the GPU top reads hold inside a block 4 to
+6 ps worse than the block alone.
+
+
+===========================================
+2  Release 1.1 at 1.0 ns
+===========================================
+
+Release 1.1's routed database was timed at a 1.0 ns period with the grade's
+budgets, at the slow corner on extracted routes, before any layout of the grade
+(``grade/probe.tcl``). 1,102 setup endpoints are negative, the worst by
+165.2 ps, with a total of -48.1 ns.
+
+==================  =========  ==========
+Endpoint unit       Negative   Worst (ps)
+==================  =========  ==========
+u_lookup            674        -91.2
+u_rebuilder         271        -165.2
+u_decoder           65         -83.8
+u_banks (SRAMs)     48         -32.3
+u_queue             20         -97.1
+u_fetch             17         -70.5
+u_reg_file          7          -72.4
+==================  =========  ==========
+
+Every negative path starts at a flop. 48 end at SRAM inputs (24 bank address
+and data inputs from the lookup, 24 at the queue's macro), and none starts at
+an SRAM output or a port. The slack spreads as follows.
+
+====================  ==========
+Slack (ps)            Endpoints
+====================  ==========
+-175 to -150          5
+-150 to -125          37
+-125 to -100          55
+-100 to -75           106
+-75 to -50            207
+-50 to -25            253
+-25 to 0              439
+====================  ==========
+
+The worst paths run in the rebuilder from the chunk register through six full
+adders (FAx1) of the delta accumulation and two of release 1.0's RVT spare
+gates to the item register: 1,090 ps of data path with 25 cells. The
+lookup's paths run from the tag compare through the allocation into the
+reference counts. Release 1.1 was synthesized for area at 1.176 ns with RVT and
+LVT, so the shortfall is spread over many paths of moderate depth and is a
+matter of mapping and threshold, not of pipeline depth.
+
+
+=========================
+3  Implementation plan
+=========================
+
+3.1  Synthesis for delay
+------------------------
+
+Synthesis builds for delay at high effort with RVT, LVT and SLVT offered. Trial
+syntheses of the copy, before any layout, gave these estimates of the layout's
+period.
+
+==============================================  =========  ========  ==========
+Synthesis                                       Period     Cells     SLVT share
+==============================================  =========  ========  ==========
+Release 1.1's settings (area, RVT and LVT)      ~1,000 ps  42,782    7% [#]_
+Delay, high effort, RVT and LVT                 925 ps     46,040    0%
+Delay, high effort, RVT, LVT and SLVT           798 ps     43,156    13%
+Same, flops held to RVT                         892 ps     42,727    to come
+==============================================  =========  ========  ==========
+
+.. [#] with SLVT offered as well, at the grade's constraints
+
+Delay mapping with SLVT offered gains about 280 ps over release 1.1's
+synthesis by the estimate, for under 1% of area. SLVT is used where the mapping
+needs it, and the repairs take it only for a path that misses.
+
+3.2  Threshold mix
+------------------
+
+Flops are RVT, clock buffers LVT, and the logic takes what synthesis and repair
+choose. LVT flops were 60 ps faster by the estimate, but at the grade's hold
+margin of 20 ps they needed 8,961 hold repairs against 4,963 for RVT flops, most
+of them on scan links, where the LVT flop's short clock-to-output meets the
+next flop's hold. The hold repair may use the kit's HB delay cells, which the
+850 MHz grade bars with the other weak cells, so that one delay cell replaces a
+chain of buffers on a scan link.
+
+3.3  Clock tree
+---------------
+
+The tree is built as in the 850 MHz grade: LVT BUFx4, BUFx8 and BUFx12f with a
+BUFx16f root, wires estimated on M5, trunks on M5 and M6 with double spacing,
+and the SRAMs' clock pins on the register tree. Release 1.1's tree gives 274.3
+to 307.5 ps of insertion and 33.1 ps of skew, so the 350 ps limit is met with
+the same structure, and a shorter clock does not change it.
+
+3.4  Macros and pins
+--------------------
+
+The macros stay where release 1.1 has them. No negative path starts at an SRAM,
+the 48 SRAM-input endpoints miss by at most 97 ps and shorten with the logic,
+and the read data pins on the north edge are placed from the macros' positions,
+so moving a macro would move pins that the GPU top holds.
+
+3.5  Spares
+-----------
+
+Release 1.1 needed four new cells in filler sites, because the spares stood only
+beside the rebuilder and the lookup, 170 to 225 um from the outputs that
+changed. The grade has six spare groups of 15 gates and 2 flops each: beside
+the rebuilder and the lookup, and beside each interface edge, 12 um inside the
+core at the median of its ports (AXI north, tile command west, triangle output
+east, register port and resets south).
+
+3.6  Hold
+---------
+
+The 850 MHz grade signs off at +5 ps at the fast corner on ``scan_in[7]``, with
+a repair margin of 10 ps in the flow. The grade repairs hold to 20 ps in the
+flow, after the tree and again at global route, so that sign-off keeps at least
+10 ps.

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# settings.mk : layout settings of the 1.0 GHz grade, over flow/settings.mk
+# ----------------------------------------------------------------------------
+# Read only with GRADE=1g, after flow/settings.mk. Each value here replaces
+# the 850 MHz grade's for the grade's own build; every stage script is the
+# frozen flow's unless a GRADE_SCRIPT_ entry names the grade's own. The reasons
+# are in doc/grade_1g.rst, section 3.
+
+GRADE_DIR                      =  build/grade
+FLOW_BUILD                     =  $(GRADE_DIR)/flow
+
+# ----------------------------------------------------------------------------
+# Design: release 1.1's twice-patched copy, the grade's constraints
+# ----------------------------------------------------------------------------
+GRADE_RTL_DIR                  =  build/eco-reset/src/rtl
+export RTL_FILES               := $(GRADE_RTL_DIR)/$(notdir $(RTL_PACKAGE)) \
+                                  $(filter-out %/$(notdir $(RTL_PACKAGE)),$(sort $(wildcard $(GRADE_RTL_DIR)/*.sv)))
+export SDC_FUNC                =  grade/func.sdc
+export SDC_SHIFT               =  grade/shift.sdc
+
+# Flops are RVT, clock buffers LVT (CTS_BUFFERS), and the logic takes RVT,
+# LVT and SLVT as synthesis for delay and the repairs choose.
+export CELL_VT                 =  RVT LVT SLVT
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_DONT_USE_850            :=  $(SYNTH_DONT_USE)
+# Built for delay: at a free period the estimate of the layout comes to about
+# 890 ps (RVT and LVT alone: 925 ps, with 7% more cells). LVT flops came to
+# 830 ps but needed 8,961 hold repairs at 20 ps against 4,963 for RVT ones.
+export SYNTH_GOAL              =  speed
+export SYNTH_EFFORT            =  high
+export SYNTH_DONT_USE          =  $(SYNTH_DONT_USE_850) DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+# The weak xp cells stay barred but for the HB delay cells, which hold repair
+# needs: one HB replaces a chain of buffers on a scan link.
+export DONT_USE_CELLS          =  *x1p*_ASAP7* *xp2_* *xp25* *xp33* *xp5_* *xp75* INVxp67* NAND2xp67* \
+                                  NOR2xp67* AOI31xp67* OAI31xp67* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
+export PLACE_SETUP_MARGIN      =  30
+
+# ----------------------------------------------------------------------------
+# Repair after the tree and at global route
+# ----------------------------------------------------------------------------
+# Hold is repaired to 20 ps at the fast corner, so that sign-off keeps at
+# least 10 ps with the routes' and the extraction's spread.
+export SETUP_MARGIN            =  15
+export HOLD_MARGIN             =  20
+export HOLD_BUFFER_PERCENT     =  15
+export ROUTE_SETUP_MARGIN      =  10
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups beside the rebuilder and the lookup, as in the 850 MHz grade, and one
+# beside each interface edge: AXI north, tile command west, triangle output
+# east, register port and resets south. An edge group stands at the median of
+# its ports along the edge, SPARE_EDGE_INSET um inside the core.
+GRADE_SCRIPT_spares            =  grade/spares.tcl
+export SPARE_EDGES             =  north:axi_* west:tile_cmd_* east:tri_* south:reg_*,rst_n,rst_reg_n
+export SPARE_EDGE_INSET        =  12
