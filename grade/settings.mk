@@ -62,3 +62,18 @@ export ROUTE_SETUP_MARGIN      =  10
 GRADE_SCRIPT_spares            =  grade/spares.tcl
 export SPARE_EDGES             =  north:axi_* west:tile_cmd_* east:tri_* south:reg_*,rst_n,rst_reg_n
 export SPARE_EDGE_INSET        =  12
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# SLVT cells sit on their own implant, so their gaps take SLVT fillers.
+export FILL_CELLS              =  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
+                                  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# Hold ECO on the routed block: a delay cell in front of each endpoint under
+# 15 ps at the fast corner on extracted routes, where setup keeps 60 ps.
+GRADE_SCRIPT_finish            =  grade/finish.tcl
+export HOLD_ECO_MARGIN         =  15
+export HOLD_ECO_SETUP_FLOOR    =  60
+export HOLD_ECO_CELL           =  HB1xp67_ASAP7_75t_R
+export HOLD_ECO_ROUNDS         =  3
