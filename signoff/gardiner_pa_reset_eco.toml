@@ -109,3 +109,19 @@ reason = "held until the request falls; the clk_reg side loads it only once its 
 [[fault]]
 patch = "eco/reset/faults/ungated_outputs.patch"
 fails = "bench:run/test=reset_outputs,case=resets,case_dir=cases"
+
+# The acknowledge register resets high, so reg_ack would rise with rst_reg_n.
+[[fault]]
+patch = "eco/reset/faults/reg_ack_reset_high.patch"
+fails = "bench:run/test=reset_outputs,case=resets,case_dir=cases"
+
+# The register port ignores a request that is high as its reset is released.
+[[fault]]
+patch = "eco/reset/faults/stale_request.patch"
+fails = "bench:run/test=reset_outputs,case=resets,case_dir=cases"
+
+# The core holds tile_cmd_ready low while a command offered at its reset's
+# release stays valid.
+[[fault]]
+patch = "eco/reset/faults/stale_command.patch"
+fails = "bench:run/test=reset_outputs,case=resets,case_dir=cases"

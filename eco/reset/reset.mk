@@ -25,6 +25,21 @@ RESET_RELEASE_FILES = $(abspath $(RESET_RELEASE_RTL)/gardiner_pa_pkg.sv \
 RESET_RELEASE_RUN   = reset_outputs
 RESET_RELEASE_ARGS  = +test=reset_outputs +case=resets
 
+# The testbench prints its first 40 errors only, and on release 1.0 the first
+# failure of axi_arvalid is the 31st. So the run is repeated on the copy's RTL
+# with each output's gate alone left open, where that output's failure comes
+# first, and once with every gate closed. A stand-in for rtl/reset_gate.sv
+# opens the gate that +open_gate names.
+RESET_GATE_MODEL    ?= eco/reset/reset_gate_open.sv
+RESET_GATE_DIR      = $(RESET_ECO_DIR)/bench-gates
+RESET_GATE_FILES    = $(abspath $(RESET_ECO_SRC)/rtl/gardiner_pa_pkg.sv \
+                      $(filter-out %/gardiner_pa_pkg.sv %/reset_gate.sv,$(sort $(wildcard $(RESET_ECO_SRC)/rtl/*.sv))) \
+                      $(RESET_GATE_MODEL) $(sort $(wildcard $(RESET_ECO_SRC)/macros/*.sv)))
+RESET_GATE_RUNS     = none tile_cmd_ready tri_valid axi_arvalid axi_rready reg_ack
+
+# the two binaries are built side by side, with half the jobs each
+RESET_RELEASE_JOBS  ?= 2
+
 RESET_ECO_BENCH     = $(MAKE) --no-print-directory -C $(RESET_ECO_SRC) -f tb/bench.mk \
                       FLOW_HOME=$(FLOW_HOME) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 
@@ -56,15 +71,40 @@ $(RESET_ECO_SDC_FUNC) $(RESET_ECO_SDC_SHIFT): $(RESET_ECO_SRC)/.patched ;
 eco-reset-bench: eco-reset-src
 	@$(RESET_ECO_BENCH) bench BENCH_DIR=../bench
 
-# The directed run must fail on release 1.0 by its reset-output checks alone.
-# A different RTL gets its own binary, since make cannot see the switch.
+# A binary is built again when its file list changes, since make sees only the
+# files' times. Arguments: bench folder, file list.
+define reset_bench_list
+mkdir -p $(1); \
+echo $(2) | tr ' ' '\n' > $(1)/rtl.list.new; \
+cd $(1) && if cmp -s rtl.list.new rtl.list; then rm -f rtl.list.new; \
+  else rm -rf verilator; mv -f rtl.list.new rtl.list; fi
+endef
+
+# The directed run must fail on release 1.0 by its reset-output checks alone,
+# by each output's own checks when only that output's gate is open, and must
+# pass with every gate closed.
 eco-reset-bench-release: eco-src eco-reset-src
-	@mkdir -p $(RESET_RELEASE_DIR)
-	@echo $(RESET_RELEASE_FILES) | tr ' ' '\n' > $(RESET_RELEASE_DIR)/rtl.list.new
-	@cd $(RESET_RELEASE_DIR) && if cmp -s rtl.list.new rtl.list; then rm -f rtl.list.new; \
-	  else rm -rf verilator; mv -f rtl.list.new rtl.list; fi
-	@$(RESET_ECO_BENCH) -s bench-build BENCH_DIR=../bench-release BENCH_RTL="$(RESET_RELEASE_FILES)"
+	@$(call reset_bench_list,$(RESET_RELEASE_DIR),$(RESET_RELEASE_FILES))
+	@$(call reset_bench_list,$(RESET_GATE_DIR),$(RESET_GATE_FILES))
+
+	@$(RESET_ECO_BENCH) -s bench-build BENCH_JOBS=$(RESET_RELEASE_JOBS) BENCH_DIR=../bench-release \
+	    BENCH_RTL="$(RESET_RELEASE_FILES)" & release=$$!; \
+	  $(RESET_ECO_BENCH) -s bench-build BENCH_JOBS=$(RESET_RELEASE_JOBS) BENCH_DIR=../bench-gates \
+	    BENCH_RTL="$(RESET_GATE_FILES)" & gates=$$!; \
+	  status=0; wait $$release || status=1; wait $$gates || status=1; exit $$status
+
+	@rm -f $(RESET_RELEASE_DIR)/$(RESET_RELEASE_RUN).log $(RESET_RELEASE_DIR)/$(RESET_RELEASE_RUN).status \
+	  $(RESET_GATE_DIR)/*.log $(RESET_GATE_DIR)/*.status
 	@status=0; \
 	  (cd $(RESET_ECO_SRC) && timeout 300 ../bench-release/verilator/Vgardiner_pa_tb $(RESET_RELEASE_ARGS) \
 	    +period_ns=$(BENCH_PERIOD)) > $(RESET_RELEASE_DIR)/$(RESET_RELEASE_RUN).log 2>&1 || status=$$?; \
-	  $(PYTHON) eco/reset/release_verdict.py $(RESET_RELEASE_DIR)/$(RESET_RELEASE_RUN).log $$status
+	  echo $$status > $(RESET_RELEASE_DIR)/$(RESET_RELEASE_RUN).status
+	@for gate in $(RESET_GATE_RUNS); do \
+	  status=0; \
+	  (cd $(RESET_ECO_SRC) && timeout 300 ../bench-gates/verilator/Vgardiner_pa_tb $(RESET_RELEASE_ARGS) \
+	    +open_gate=$$gate +period_ns=$(BENCH_PERIOD)) > $(RESET_GATE_DIR)/$$gate.log 2>&1 || status=$$?; \
+	  echo $$status > $(RESET_GATE_DIR)/$$gate.status; \
+	done
+
+	@$(PYTHON) eco/reset/release_verdict.py $(RESET_RELEASE_DIR)/$(RESET_RELEASE_RUN).log \
+	  $$(cat $(RESET_RELEASE_DIR)/$(RESET_RELEASE_RUN).status) $(RESET_GATE_DIR)
