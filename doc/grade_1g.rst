@@ -163,7 +163,7 @@ Synthesis                                       Period     Cells     SLVT share
 Release 1.1's settings (area, RVT and LVT)      ~1,000 ps  42,782    7% [#]_
 Delay, high effort, RVT and LVT                 925 ps     46,040    0%
 Delay, high effort, RVT, LVT and SLVT           798 ps     43,156    13%
-Same, flops held to RVT                         892 ps     42,727    to come
+Same, flops held to RVT (the grade)            892 ps     42,727    11%
 ==============================================  =========  ========  ==========
 
 .. [#] with SLVT offered as well, at the grade's constraints
@@ -217,3 +217,99 @@ The 850 MHz grade signs off at +5 ps at the fast corner on ``scan_in[7]``, with
 a repair margin of 10 ps in the flow. The grade repairs hold to 20 ps in the
 flow, after the tree and again at global route, so that sign-off keeps at least
 10 ps.
+
+
+=============
+4  Results
+=============
+
+4.1  Layout
+-----------
+
+The first layout of the plan met every target (layout run 10, commit
+``54237a4``, ``runs/012_grade_1g.rst``). Two trial runs before it
+stopped in hold repair after the tree: with LVT flops, 8,961 endpoints missed
+20 ps and the repair used up its 10% of buffers, and with RVT flops and the
+weak cells barred, 4,963 did. With the HB delay cells the repair needed 5,070
+cells and left +19.2 ps. The table gives the layout tool's figures by stage.
+
+=======================  ===========  ==========  ======  ==========
+Stage                    Setup, SS    Hold, FF    Cells   Cell area
+=======================  ===========  ==========  ======  ==========
+Placement repair         +72.0 ps     --          46,207  7,529 um2
+Tree and repair          +35.4 ps     +19.2 ps    51,972  7,959 um2
+Global route, repaired   +33.2 ps     +16.2 ps    53,313  8,094 um2
+Routed, hold ECO         +53.4 ps     +16.4 ps    53,318  8,094 um2
+=======================  ===========  ==========  ======  ==========
+
+Detailed routing ended with no marker and no antenna violation. The routes
+took the worst hold to +8.3 ps on ``scan_in[7]``, so a hold ECO on the routed
+database puts an HB delay cell in front of each endpoint under 15 ps and
+reroutes only the split nets. It placed five cells. Utilization is 56% of the
+core with the macros.
+
+4.2  Sign-off timing
+--------------------
+
+Sign-off's timing groups (slack, electrical, clocks, corners and frozen, run on
+layout run 10 before the whole run) give these worst slacks in ps.
+
+============  ======  =========  =========
+Mode          Corner  Setup      Hold
+============  ======  =========  =========
+func          SS      +64.0      +46.2
+func          TT      +229.1     +28.5
+func          FF      +286.8     +14.1
+shift         SS      +298.4     +46.2
+shift         FF      +650.4     +14.1
+============  ======  =========  =========
+
+The worst setup path runs in the rebuilder from the chunk register into the
+current-record register, and the next ones in the fetch address, the lookup's
+reference counts and the fill pointer, all within 2.2 ps of it. The worst hold
+path is an AXI read data register into bank 6's upper macro (an estimate, on
+the SRAM's typical view), and the worst without an SRAM is ``reg_wdata[19]``
+at +15.1 ps. Hold therefore keeps more than the 10 ps that the grade asks
+for. The reset bounds keep +165.5 ps (``axi_arvalid``), +171.9 ps
+(``axi_rready``), +246.6 ps (``tri_valid``) and +298.4 ps
+(``tile_cmd_ready``) at SS.
+
+4.3  Own checks
+---------------
+
+The project's own checks ran on the routed database of run 10.
+
+================================  ===================  =====================
+Check                             Limit                Result
+================================  ===================  =====================
+Clock insertion, SS, extracted    <= 350 ps            259.2 to 292.7 ps
+Clock skew                        <= 80 ps             33.4 ps
+SLVT share                        <= 32%               2.65% of 53,318 cells
+Scan shift, eight chains          every chain          8 passed, 0 failed
+Four-state reset, RTL             every check          15 passed, 0 failed
+Four-state reset, routed          every check          15 passed, 0 failed
+Routed netlist against the RTL    equal                equivalent
+Workload, strip, routed netlist   >= 0.99 a cycle      1,504 in 1,504 cycles
+Workload, list, routed netlist    >= 0.99 a cycle      1,500 in 1,500 cycles
+================================  ===================  =====================
+
+4.4  Power
+----------
+
+The project's estimate (``make grade-power``) times both grades' routed
+databases at TT at their own clocks, with every net at 0.1 transitions a clk
+cycle, and adds each SRAM's figure from the specification to its Liberty power.
+It is an estimate on the SRAMs' abstract models.
+
+======================  ==========  ==========
+Figure                  850 MHz     1.0 GHz
+======================  ==========  ==========
+Internal                65.06 mW    76.45 mW
+Switching               8.08 mW     9.57 mW
+Leakage                 2.46 mW     2.47 mW
+SRAMs, specification    28.50 mW    33.63 mW
+Total                   104.09 mW   122.12 mW
+======================  ==========  ==========
+
+Dynamic power rises by 17%, as the clock does, and leakage is about the same
+in both grades.

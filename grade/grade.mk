@@ -68,7 +68,7 @@ grade-equiv-placed: grade-place
 
 grade-workload: grade-scan-shift
 	@$(RESET_ECO_BENCH) bench-run-workload BENCH_DIR=$(abspath $(GRADE_GATE_BENCH)) \
-	    BENCH_RTL="$(GRADE_GATE_RTL)" BENCH_PERIOD=$(GRADE_PERIOD_NS)
+	    BENCH_RTL="$(GRADE_GATE_RTL)" BENCH_KIT_CELLS= BENCH_PERIOD=$(GRADE_PERIOD_NS)
 	@grep '^FIGURE' $(GRADE_GATE_BENCH)/logs/workload.log
 
 grade-power: grade-route eco-reset
@@ -104,15 +104,18 @@ POWER_ACTIVITY      = 0.1
 POWER_REPORT        = $(GRADE_BUILD)/power.rpt
 POWER_RUN           = POWER_VT="$(CELL_VT)" POWER_ACTIVITY=$(POWER_ACTIVITY)
 
-power-estimate: $(FLOW_RESULTS)/5_3_finish.odb $(RESET_ECO_DB) grade/power.tcl
+# Release 1.1's database is built by the caller, grade-power: in this make
+# the grade's settings would build it wrongly.
+power-estimate: $(FLOW_RESULTS)/5_3_finish.odb grade/power.tcl
+	@test -f $(RESET_ECO_DB) || { echo "power: no database of release 1.1 at $(RESET_ECO_DB)"; exit 1; }
 	$(call timed,power 1.0 GHz,$(POWER_RUN) POWER_DB=$(FLOW_RESULTS)/5_3_finish.odb POWER_SDC=$(SDC_FUNC) \
 	    POWER_MACRO_MW=1.77 POWER_NAME=1.0GHz POWER_REPORT=$(GRADE_BUILD)/power_1g.rpt \
 	    $(call place_and_route,grade/power.tcl,$(GRADE_BUILD)/power_1g.log),$(GRADE_BUILD)/power_1g.log)
 	$(call timed,power 850 MHz,$(POWER_RUN) POWER_DB=$(RESET_ECO_DB) POWER_SDC=$(RESET_ECO_SDC_FUNC) \
 	    POWER_MACRO_MW=1.5 POWER_NAME=850MHz POWER_REPORT=$(GRADE_BUILD)/power_850.rpt \
 	    $(call place_and_route,grade/power.tcl,$(GRADE_BUILD)/power_850.log),$(GRADE_BUILD)/power_850.log)
-	@{ printf '%-10s %11s %13s %13s %13s %13s %15s %13s\n' grade clk internal switching leakage cells \
-	    SRAMs total; cat $(GRADE_BUILD)/power_850.rpt $(GRADE_BUILD)/power_1g.rpt; } > $(POWER_REPORT)
+	@{ printf '%-10s %11s %13s %13s %13s %13s %15s %13s\n' grade clk internal switching leakage Liberty \
+	    'SRAMs added' total; cat $(GRADE_BUILD)/power_850.rpt $(GRADE_BUILD)/power_1g.rpt; } > $(POWER_REPORT)
 	@cat $(POWER_REPORT)
 
 endif
