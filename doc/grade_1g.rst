@@ -313,3 +313,45 @@ Total                   104.09 mW   122.12 mW
 
 Dynamic power rises by 17%, as the clock does, and leakage is about the same
 in both grades.
+
+
+=====================
+5  Hand-off views
+=====================
+
+``make grade-views`` writes the grade's views into ``build/grade/handoff``
+from the routed database of run 10: the GDS, the LEF abstract, Liberty and SPEF
+at SS, TT and FF (one session a corner, from the functional SDC without the
+ports' driving cell), the netlist, and the SDC of both modes. The Liberty views
+hold the paths from ``rst_n`` to ``tile_cmd_ready``, ``tri_valid``,
+``axi_arvalid`` and ``axi_rready``, and from ``rst_reg_n`` to ``reg_ack``, as
+combinational arcs with their delays, so the GPU top can time the reset bounds
+against them. The bounds themselves are constraints and stand in the grade's
+SDC, which the top reads. The timing model leaves out every exception with
+``-to`` or ``-through``, as the 850 MHz grade's does: the crossings' bounds to
+the synchronizers' first stages, the false hold paths and the bounds that end
+at the gates' reset inputs. Paths inside the block that these exceptions relax
+are therefore timed tighter in the model than in the SDC.
+
+
+=================
+6  Open items
+=================
+
+The table lists what stands beside the grade's sign-off.
+
+==================================  ==================================================
+Item                                Reason
+==================================  ==================================================
+Bounds at the gates' reset inputs   ``reg_ack``'s bound and every bound in ``shift``
+                                    end at the gate, because one clk period at the pin
+                                    cannot express the 4.5 ns and 5 ns budgets, so the
+                                    gate and its output buffer are timed only on the
+                                    output's clocked path.
+Hold on SRAM inputs                 The worst hold path ends at an SRAM input, whose
+                                    view is typical only, so that figure is an
+                                    estimate.
+Power estimate                      The own estimate gives every net one activity;
+                                    sign-off's figure uses the workload's activity.
+RTL, testbench and reset caveats    as for release 1.1 (README, section 5)
+==================================  ==================================================

@@ -155,12 +155,9 @@ set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 set core_gated_outputs [get_ports {tile_cmd_ready tri_valid axi_arvalid axi_rready}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_gated_outputs
 
-# The register requester leaves reg_ack 5.5 ns, which one clk period at the port
-# cannot express against the 4.5 ns budget. The bound ends at the reset input
-# of reg_ack's gate, and the gate and the output buffer after it are timed on
-# reg_ack's own clk_reg path. Each gate is one AND cell under its RTL instance,
-# and its reset input is the one that the reset port reaches: a bound to the
-# other input would end the functional path there.
+# Each reset gate is one AND cell under its RTL instance. Its reset input is
+# the one that the reset port reaches, since a bound to the other input would
+# end the functional path there.
 proc gate_reset_pin {instance port} {
     set found {}
     foreach pin [get_pins -of_objects [get_cells $instance.*] -filter "direction == input"] {
@@ -177,4 +174,9 @@ proc gate_reset_pin {instance port} {
 }
 
 set port_gate_reset [gate_reset_pin u_reg_ack_gate rst_reg_n]
+
+# The register requester leaves reg_ack 5.5 ns, which one clk period at the port
+# cannot express against the 4.5 ns budget. The bound ends at the reset input
+# of reg_ack's gate, and the gate and the output buffer after it are timed on
+# reg_ack's own clk_reg path.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_reg_n] -to $port_gate_reset

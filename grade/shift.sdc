@@ -112,12 +112,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}] -to $first_stages
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
-# The handshake outputs are gated by the raw resets as well. In shift the ports'
-# 5 ns budgets leave no room for a bound at the pins within one clk period, so
-# the bounds of one clk period end at the reset inputs of the gates. Each gate
-# is one AND cell under its RTL instance, and its reset input is the one that
-# the reset port reaches: a bound to the other input would end the shift path
-# to the port there.
+# Each reset gate is one AND cell under its RTL instance. Its reset input is
+# the one that the reset port reaches, since a bound to the other input would
+# end the shift path to the port there.
 proc gate_reset_pin {instance port} {
     set found {}
     foreach pin [get_pins -of_objects [get_cells $instance.*] -filter "direction == input"] {
@@ -138,5 +135,10 @@ foreach gate {u_tile_cmd_ready_gate u_tri_valid_gate u_axi_arvalid_gate u_axi_rr
     lappend core_gate_resets [gate_reset_pin $gate rst_n]
 }
 set port_gate_reset [gate_reset_pin u_reg_ack_gate rst_reg_n]
+
+# The handshake outputs are gated by the raw resets as well. In shift the ports'
+# 5 ns budgets leave no room for a bound at the pins within one clk period, so
+# the bounds of one clk period end at the reset inputs of the gates.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]     -to $core_gate_resets
+# The same holds for reg_ack's gate on rst_reg_n, as in the functional mode.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_reg_n] -to $port_gate_reset

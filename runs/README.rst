@@ -27,6 +27,7 @@ Run  Commit    Stage reached   WNS     TNS   Hold WNS       Overflow            
 7    1d46951   routed, GDS     +78.9   0     +4.2 (FF)      69 M6 edges, note   0       50,883  7,920, 55.8%
 8    1d46951   ECO, GDS        +10.9   0     +4.2 (FF)      incremental         0       50,883  7,920, 55.8%
 9    1969800   ECO, GDS        +10.8   0     +4.2 (FF)      incremental         0       50,887  7,920, 55.8%
+10   54237a4   routed, GDS     +53.4   0     +16.4 (FF)     84 M6 edges, note   0       53,318  8,094, 56%
 ===  ========  ==============  ======  ====  =============  ==================  ======  ======  ===========================
 
 Run 3's overflow counts global-route edges over a capacity derated by 25%;
@@ -44,6 +45,10 @@ left 69 M6 edges over the derated capacity, 36 of them in channel B and 20
 beside the queue macro, every one with free tracks. Detailed routing and the
 ECO's incremental routing closed with no marker. Run 9 is release 1.1, the
 reset gates on run 8, and its figures are the layout tool's, as are run 8's.
+Run 10 is the 1.0 GHz grade, release 1.1's function laid out again for a
+1.0 ns clock, and its slack is against that clock. Its 84 M6 edges over the
+derated capacity all had free tracks, and its figures are the layout tool's
+after the hold ECO on the routed database.
 
 Records:
 
@@ -63,7 +68,12 @@ Records:
   filler sites, changes, timing and checks.
 - ``011_release.rst``: the clean ``make signoff`` and the release runs of the
   frozen block and both releases.
+- ``012_grade_1g.rst``: the 1.0 GHz grade, release 1.1 timed at 1.0 ns, the
+  trials of the flops' threshold, routing and the hold ECO.
+- ``013_release_1_2.rst``: the clean ``make signoff`` of all four and the
+  release run of the 1.0 GHz grade, release 1.2.
 
-``layout.png`` is ``build/eco-reset/flow/routed.png`` of run 9 (``make
-eco-reset``), reduced to 560 pixels with ImageMagick (``convert -resize 560x
--colors 48``).
+``layout.png`` is ``build/grade/flow/routed.png`` of run 10 (``make
+grade-route``), reduced to 560 pixels with ImageMagick (``convert -resize 560x
+-colors 48``). ``layout_850.png`` is ``build/eco-reset/flow/routed.png`` of
+run 9 (``make eco-reset``), reduced the same way.
