@@ -70,7 +70,52 @@
  
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -98,43 +98,25 @@
+@@ -21,6 +21,12 @@
+ the SRAMs' typical-only models and are estimates. The final margins are listed
+ in the Gardiner-PA Final Margins note (``doc/margins.rst``).
+ 
++The 1.0 GHz grade of release 1.2 (``doc/grade_1g.rst``) has release 1.1's
++function in the same outline, pins and pin order, so the GPU top takes either
++grade in the same slot. Where the grades differ, the tables give a column for
++each. The grade's figures are measured on its own routed database (layout run
++10, ``runs/013_release_1_2.rst``).
++
+ 
+ =====================
+ 1  Outline and pins
+@@ -57,20 +63,23 @@
+ 
+ The block takes two clocks, listed below.
+ 
+-=========  ============================  ====================================
+-Clock      Frequency                     Notes
+-=========  ============================  ====================================
+-clk        850 MHz (1.176 ns)            core, all ports except the register
+-                                         port
+-clk_reg    100 MHz (10 ns)               register port, asynchronous to clk
+-=========  ============================  ====================================
++=========  ====================  ====================  ==========================
++Clock      850 MHz grade         1.0 GHz grade         Notes
++=========  ====================  ====================  ==========================
++clk        850 MHz (1.176 ns)    1.0 GHz (1.000 ns)    core, all ports except the
++                                                       register port
++clk_reg    100 MHz (10 ns)       100 MHz (10 ns)       register port,
++                                                       asynchronous to clk
++=========  ====================  ====================  ==========================
+ 
+ The block's clock tree has an insertion delay of at most 350 ps from the ``clk``
+ pin to every flop and macro clock pin, with at most 80 ps skew. At the slow
+ corner with extracted routes the measured insertion is 274 to 308 ps (mean
+ 287 ps) to the 10,226 flops and 22 SRAM clock pins of ``clk``, with 33 ps of
+ skew (``make check-eco-clock``). Sign-off reads a mean arrival of 263 ps at SS,
+-196 ps at TT and 159 ps at FF at the port registers. The GPU balances each copy
++196 ps at TT and 159 ps at FF at the port registers. The 1.0 GHz grade's tree
++measures 259 to 293 ps (mean 274 ps) to its 10,234 flops and 22 SRAM clock
++pins with 33 ps of skew (``make grade-checks``). The GPU balances each copy
+ against the tile scheduler's and triangle setup's trees at these figures. The
+ requester on the register port must run on the same ``clk_reg`` that
+ the block receives, or on a phase of it if the GPU derives it by division. In
+@@ -98,43 +107,31 @@
  ``reg_req`` low during that reset. A core reset alone leaves the register port
  working, and an access that arrives during it is performed once after it ends.
  
@@ -115,6 +160,12 @@
 +neighbours need not gate their own ``axi_arready``, ``axi_rvalid``,
 +``tile_cmd_valid`` and ``tri_ready`` with ``rst_n``, and the top needs no gate on
 +``axi_arvalid``.
++
++The 1.0 GHz grade has the same gates. Its constraints bound the path from
++``rst_n`` to the four pins by one period less each port budget (600, 650, 500
++and 500 ps), so its neighbours too see the outputs low from their second edge.
++Its Liberty views hold these paths as combinational arcs from the resets, and
++the bounds are in its SDC.
  
  A pulse of ``rst_n`` shorter than one ``clk`` period can fall between two edges
  and never reach the block's core, while it still resets the fabric's port. The
@@ -129,18 +180,73 @@
  
  
  ==================
-@@ -195,8 +177,8 @@
+@@ -145,15 +142,15 @@
+ arrival at the block's port registers. The block meets them with its side of each
+ path.
+ 
+-==================  ==============================  ===========  ========
+-Interface           Ports                           Budget       Clock
+-==================  ==============================  ===========  ========
+-tile command        ``tile_cmd_*``, in and out      470 ps       clk
+-triangle output     ``tri_*``                       412 ps       clk
+-AXI read            ``axi_*``                       588 ps       clk
+-register port       ``reg_*``                       4.5 ns       clk_reg
+-test                ``scan_*``, in scan shift       5 ns         both
+-==================  ==============================  ===========  ========
++==================  ==============================  =========  =========  ========
++Interface           Ports                           850 MHz    1.0 GHz    Clock
++==================  ==============================  =========  =========  ========
++tile command        ``tile_cmd_*``, in and out      470 ps     400 ps     clk
++triangle output     ``tri_*``                       412 ps     350 ps     clk
++AXI read            ``axi_*``                       588 ps     500 ps     clk
++register port       ``reg_*``                       4.5 ns     4.5 ns     clk_reg
++test                ``scan_*``, in scan shift       5 ns       5 ns       both
++==================  ==============================  =========  =========  ========
+ 
+ Every input enters a flop through at most a buffer, and every output leaves a
+ flop. Only ``tri_ready`` and ``axi_arready`` drive logic inside the block in the
+@@ -195,20 +192,26 @@
  its M9 pins to the cells and macros, with each SRAM taken at 1.5 mW. The drop of
  the top's grid up to those pins adds to the block's, so the top must keep its own
  drop within the part of the chip's supply budget left beyond the block's share.
 -The table gives the measured figures of sign-off's power and drop checks at TT
 -on the sustained workload.
+-
+-=====================  ==================================================
+-Figure                 Measured (estimate)
+-=====================  ==================================================
+-Block power            92.04 mW, of which 81.5 mW in the 19 SRAMs
+-Current per rail       131.5 mA on VDD and on VSS at 0.70 V
+-Static drop, VDD       1.950% (13.7 mV), at bank 5's lower macro
+-Static drop, VSS       1.580% (11.1 mV), at bank 2's lower macro
+-=====================  ==================================================
+-
+-The block therefore uses about two thirds of its 3% share on VDD and about half
+-on VSS.
 +The table gives the measured figures of release 1.1's power and drop checks at
-+TT on the sustained workload. The reset gates left them as in release 1.0.
++TT on the sustained workload, which the reset gates left as in release 1.0, and
++those of the 1.0 GHz grade, whose SRAMs are taken at 1.77 mW each.
++
++=====================  ===============================  ===============================
++Figure                 850 MHz (estimate)               1.0 GHz (estimate)
++=====================  ===============================  ===============================
++Block power            92.04 mW, of which 81.5 mW in    107.89 mW, of which 95.5 mW in
++                       the 19 SRAMs                     the 19 SRAMs
++Current per rail       131.5 mA on VDD and on VSS at    154.1 mA on VDD and on VSS at
++                       0.70 V                           0.70 V
++Static drop, VDD       1.950% (13.7 mV), at bank 5's    2.284% (16.0 mV), at bank 5's
++                       lower macro                      lower macro
++Static drop, VSS       1.580% (11.1 mV), at bank 2's    1.844% (12.9 mV), at bank 2's
++                       lower macro                      lower macro
++=====================  ===============================  ===============================
++
++The 850 MHz grade therefore uses about two thirds of its 3% share on VDD and
++about half on VSS, and the 1.0 GHz grade about three quarters and three
++fifths.
  
- =====================  ==================================================
- Figure                 Measured (estimate)
-@@ -225,9 +207,9 @@
+ 
+ ============
+@@ -225,9 +228,10 @@
  9  Views handed over
  =====================
  
@@ -149,7 +255,8 @@
 -the following.
 +The block is handed over from the routed database of release 1.1, with both
 +engineering changes applied. ``make views`` writes every view into
-+``build/handoff``. The views are the following.
++``build/handoff``, and ``make grade-views`` writes those of the 1.0 GHz grade
++into ``build/grade/handoff``. The views are the following.
  
  ==========  ====================================================================
  View        Contents
