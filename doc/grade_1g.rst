@@ -141,9 +141,10 @@ The worst paths run in the rebuilder from the chunk register through six full
 adders (FAx1) of the delta accumulation and two of release 1.0's RVT spare
 gates to the item register: 1,090 ps of data path with 25 cells. The
 lookup's paths run from the tag compare through the allocation into the
-reference counts. Release 1.1 was synthesized for area at 1.176 ns with RVT and
-LVT, so the shortfall is spread over many paths of moderate depth and is a
-matter of mapping and threshold, not of pipeline depth.
+reference counts. Release 1.1 was synthesized at medium effort for a balance
+of area and delay at 1.176 ns with RVT and LVT, so the shortfall is spread over
+many paths of moderate depth and is a matter of mapping and threshold, not of
+pipeline depth.
 
 
 =========================
@@ -160,16 +161,18 @@ period.
 ==============================================  =========  ========  ==========
 Synthesis                                       Period     Cells     SLVT share
 ==============================================  =========  ========  ==========
-Release 1.1's settings (area, RVT and LVT)      ~1,000 ps  42,782    7% [#]_
+Balanced, medium effort (release 1.1's)         996 ps     42,782    7%
 Delay, high effort, RVT and LVT                 925 ps     46,040    0%
 Delay, high effort, RVT, LVT and SLVT           798 ps     43,156    13%
-Same, flops held to RVT (the grade)            892 ps     42,727    11%
+Same, flops held to LVT                         831 ps     43,710    --
+Same, flops held to RVT (the grade)             892 ps     42,727    11%
 ==============================================  =========  ========  ==========
 
-.. [#] with SLVT offered as well, at the grade's constraints
+All five were built from the copy with the grade's constraints, the first with
+SLVT offered as well.
 
-Delay mapping with SLVT offered gains about 280 ps over release 1.1's
-synthesis by the estimate, for under 1% of area. SLVT is used where the mapping
+Delay mapping with SLVT offered gains about 100 to 200 ps over release 1.1's
+settings by the estimate, for under 1% of area. SLVT is used where the mapping
 needs it, and the repairs take it only for a path that misses.
 
 3.2  Threshold mix
