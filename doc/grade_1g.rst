@@ -255,7 +255,9 @@ core with the macros.
 --------------------
 
 Sign-off's timing groups (slack, electrical, clocks, corners and frozen, run on
-layout run 10 before the whole run) give these worst slacks in ps.
+layout run 10 before the whole run) give these worst slacks in ps. The whole
+sign-off run 16 of the clean ``make signoff`` read the same figures on the same
+layout (``runs/013_release_1_2.rst``).
 
 ============  ======  =========  =========
 Mode          Corner  Setup      Hold

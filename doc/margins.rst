@@ -13,10 +13,10 @@ of release 1.2 (release 1.1's function laid out again for a 1.0 ns clock).
 The three 850 MHz columns come from the clean ``make signoff`` of release 1.1
 (``runs/011_release.rst``): sign-off run 8 on layout run 7 (frozen), run 9 on
 layout run 8 (release 1.0) and run 10 on layout run 9 (release 1.1), unless a
-row names another run. The 1.0 GHz column comes from sign-off's groups on
-layout run 10 (``runs/012_grade_1g.rst``) and was checked against the whole
-sign-off run of the clean ``make signoff`` of release 1.2
-(``runs/013_release_1_2.rst``). The SRAM macros have typical-only timing and
+row names another run; the clean ``make signoff`` of release 1.2 rebuilt the
+same layouts, and its sign-off runs 13 to 15 recorded the same figures. The
+1.0 GHz column comes from sign-off run 16 of that clean build, on layout run 10
+(``runs/012_grade_1g.rst``, ``runs/013_release_1_2.rst``). The SRAM macros have typical-only timing and
 power models, so every path that touches an SRAM, the power and the static
 drop are estimates. Rows marked (est.) rest on those models.
 
@@ -149,8 +149,9 @@ LVS                               pass                pass                pass  
 The 1.0 GHz grade's worst slew and capacitance lie on a hold buffer
 (``hold13027``) that drives 12.87 fF, within the limits of 320 ps and 23.04 fF.
 
-Sign-off ran the kit's DRC deck on 59 of the die's 294 windows, and 28,152
-markers on the frozen block and 28,158 on each release, of 14 rules that stock
-blocks also break, were not judged. Its LVS
+Sign-off ran the kit's DRC deck on 59 of the die's 294 windows. It did not
+judge 28,152 markers on the frozen block and 28,158 on each release, of 14
+rules that stock blocks also break, and 28,324 of 15 such rules on the 1.0 GHz
+grade. Its LVS
 traces the GDS's metal and vias to the cells' pins without device extraction,
 since the kit has no LVS deck. The SRAMs are black boxes to both.

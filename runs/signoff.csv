@@ -19,6 +19,26 @@ gardiner_pa,strip_triangles_per_cycle,1
 gardiner_pa,synth_cells,42873
 gardiner_pa,timed_endpoints,45062
 gardiner_pa,wire_length_um,465273
+gardiner_pa_1g,bench_lanes,3
+gardiner_pa_1g,bench_list_cycles,1500
+gardiner_pa_1g,bench_list_triangles,1500
+gardiner_pa_1g,bench_strip_cycles,1504
+gardiner_pa_1g,bench_strip_triangles,1504
+gardiner_pa_1g,cell_area_um2,8094.1
+gardiner_pa_1g,core_area_um2,26219.2
+gardiner_pa_1g,die_area_um2,27665.5
+gardiner_pa_1g,excepted_endpoints,1140
+gardiner_pa_1g,exceptions,26
+gardiner_pa_1g,hold_slack_ns,0.014113
+gardiner_pa_1g,list_triangles_per_lane_bound,1
+gardiner_pa_1g,max_delays_ns,1
+gardiner_pa_1g,period_ns,1
+gardiner_pa_1g,power_mw,107.888
+gardiner_pa_1g,setup_slack_ns,0.063973
+gardiner_pa_1g,strip_triangles_per_cycle,1
+gardiner_pa_1g,synth_cells,42708
+gardiner_pa_1g,timed_endpoints,45068
+gardiner_pa_1g,wire_length_um,477628
 gardiner_pa_eco,bench_lanes,3
 gardiner_pa_eco,bench_list_cycles,1500
 gardiner_pa_eco,bench_list_triangles,1500
