@@ -12,7 +12,8 @@ folder on a newly started machine. One call, ``make -k signoff
 NUM_THREADS=8``, built the frozen layout, release 1.0's ECO on it, release
 1.1's ECO on that, and the 1.0 GHz grade from release 1.1's copy, ran every own
 check of each and signed each off with ``--record`` (sign-off runs 13 to 16).
-The release run of the grade was not run (section 4).
+The release run of the grade followed in the same clone (sign-off run 17,
+section 4).
 
 1  Layouts
 ==========
@@ -108,14 +109,21 @@ section 3. The grade's own checks on run 10 gave:
 4  Release run
 ==============
 
-``make release-1g``, ``signoff run --release`` on the grade against the rows
-that run 16 recorded, was not run. The clean ``make signoff`` ran for 4 h 53 min
-on a machine that started with an empty cache, and a whole sign-off run of the
-grade takes well over an hour, which did not fit before the release was handed
-in. Run 16 is a whole sign-off of the same configuration, layout and commit
-with SIGNOFF PASS and nothing in ``signoff/pending``; what the release run adds
-is its release bars, among them the record check of run 16's figures. It is
-the one step of release 1.2 that remains.
+With the grade's figures recorded, ``signoff run
+signoff/gardiner_pa_1g.toml --release -j 14`` ran in the same clone with
+nothing in ``signoff/pending`` and nothing else on the machine. Sign-off run 17
+took 48 minutes and ended as below, its record check comparing 22 figures with
+the rows that run 16 wrote.
+
+.. code-block:: text
+
+   PASS  faults       4 of 4 items passed, 835 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS gardiner_pa_1g: 31 passed; not applicable: antenna, rebuilt,
+   levels
+
+The clean ``make signoff`` had run for 4 h 53 min on a machine that started
+with an empty cache.
 
 5  Hand-off views
 =================
