@@ -13,7 +13,14 @@ ifeq ($(GRADE),1g)
 include grade/settings.mk
 include tools/grade.mk
 endif
+# GRADE=compact builds the compact derivative in its own folder.
+ifeq ($(GRADE),compact)
+include compact/settings.mk
+include tools/compact.mk
+endif
 include flow/flow.mk
+include flow/vt_stages.mk
+include flow/checks/checks.mk
 include eco/reset/reset.mk
 include flow/reset_eco.mk
 include flow/views.mk
@@ -25,13 +32,15 @@ include tools/scan.mk
 include murphi/model.mk
 include eco/eco.mk
 include grade/grade.mk
+include compact/compact.mk
 include ci.mk
 
 .PHONY: synth floorplan place checks check-floorplan check-floorplan-bad check-flow check-flow-bad \
         route route-checks check-clock check-clock-bad check-vt check-vt-bad signoff-timing \
         all signoff own-checks views eco eco-checks eco-scan-shift eco-reset-x check-eco-clock \
         check-eco-vt signoff-frozen signoff-eco release eco-reset reset-eco-checks reset-eco-scan-shift \
-        reset-eco-reset-x reset-eco-reset-x-routed reset-eco-reset-x-release signoff-reset-eco release-1g
+        reset-eco-reset-x reset-eco-reset-x-routed reset-eco-reset-x-release signoff-reset-eco release-1g \
+        signoff-builds signoff-run-frozen signoff-run-eco signoff-run-reset-eco signoff-run-1g signoff-run-compact
 
 synth: $(SYNTH_NETLIST)
 
@@ -98,20 +107,42 @@ all: route
 
 own-checks: checks route-checks scan-shift scan-shift-bad reset-x reset-x-bad equiv
 
-# The frozen block, both ECOs and the 1.0 GHz grade are signed off one after
-# the other.
-SIGNOFF_FLAGS ?= --record
+# The five layouts and their own checks are built one after the other. Their
+# sign-off runs then go side by side, each on SIGNOFF_THREADS threads, since
+# a run only reads the layouts and writes its own folder.
+SIGNOFF_FLAGS   ?= --record
+SIGNOFF_THREADS ?= 3
+SIGNOFF_RUNS     = signoff-run-frozen signoff-run-eco signoff-run-reset-eco signoff-run-1g signoff-run-compact
 
-signoff: signoff-frozen signoff-eco signoff-reset-eco signoff-1g
+signoff: signoff-builds
+	LANES_DIR=build/signoff-lanes scripts/ci_steps.sh $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_THREADS):$(run))
+
+signoff-builds: route own-checks eco eco-checks eco-reset reset-eco-checks grade-route grade-design grade-checks \
+                check-floorplan-grade check-floorplan-grade-bad compact-route compact-design compact-checks
 
 signoff-frozen: route own-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa
+	$(MAKE) --no-print-directory signoff-run-frozen
 
 signoff-eco: eco eco-checks
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa_eco
+	$(MAKE) --no-print-directory signoff-run-eco
 
 signoff-reset-eco: eco-reset reset-eco-checks
+	$(MAKE) --no-print-directory signoff-run-reset-eco
+
+signoff-run-frozen:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa
+
+signoff-run-eco:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa_eco
+
+signoff-run-reset-eco:
 	signoff run $(RESET_ECO_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa_reset_eco
+
+signoff-run-1g:
+	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa_1g
+
+signoff-run-compact:
+	signoff run $(COMPACT_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa_compact
 
 # A release run compares its figures with the record of an earlier make signoff.
 release:

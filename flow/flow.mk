@@ -121,7 +121,7 @@ $(FLOW_RESULTS)/placed.png: $(FLOW_RESULTS)/picture.inputs
 # ----------------------------------------------------------------------------
 $(eval $(call stage,3_6_place_repair,place_repair,3_3_detail_place,\
     $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(SLEW_MARGIN) $(CAP_MARGIN) \
-    $(PLACE_SETUP_MARGIN),flow/summary.tcl))
+    $(PLACE_SETUP_MARGIN) $(PORT_NETS_DONT_TOUCH),flow/summary.tcl))
 
 # ----------------------------------------------------------------------------
 # Clock tree

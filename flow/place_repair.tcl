@@ -17,6 +17,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 write_summary place_start
 
+# Input port nets can be kept from the repairs, so that no repair splits a
+# port's net and joins logic to the pin past its port buffer.
+if {[info exists ::env(PORT_NETS_DONT_TOUCH)] && $::env(PORT_NETS_DONT_TOUCH)} {
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_full_name $port] ni {clk clk_reg}} {
+            set_dont_touch [get_nets -of_objects $port]
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

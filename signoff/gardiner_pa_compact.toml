@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------------
+# gardiner_pa_compact.toml : sign-off configuration of the compact derivative
+# ----------------------------------------------------------------------------
+
+# The design is release 1.1's twice-patched copy that make eco-reset-src
+# writes, at release 1.1's clocks: make compact-design writes its design.json
+# from the copy's (grade/design_json.py), naming the derivative's constraints.
+include = "signoff/gardiner_pa_compact.limits.toml"
+design  = "build/compact/design.json"
+
+# ---------------------------------------------------------------- built files
+# The derivative is synthesized and laid out anew from the copy (make
+# compact-route).
+[files]
+synth = "build/compact/flow/synth/gardiner_pa.v"
+def   = "build/compact/flow/final/gardiner_pa.def"
+gds   = "build/compact/flow/final/gardiner_pa.gds"
+
+# ---------------------------------------------------------------- frozen layout
+[frozen]
+start  = "build/eco-reset/final/gardiner_pa.def"
+keep   = ["ports", "pin_order"]
+reason = "the derivative's top routes its buses as release 1.1's does, so the ports and the order of the pins along each edge are release 1.1's. The die is smaller, so the outline and the pins' positions and shapes are new, and the block is synthesized, placed, clocked and routed anew, so its placement, clock tree and layers are new as well"
+
+# ---------------------------------------------------------------- power
+# No sources are named, so the supplies are fed at the block's M9 pins, where
+# the parent feeds them. Each SRAM's power comes from the limits.
+[power]
+mode = "func"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["compact/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["compact/shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after the floorplan and after global placement"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "tri_rebuilder"
+text   = ["end else if (is_end) begin"]
+reason = "the decoder hands the rebuilder only LIST, STRIP and END records (a malformed kind ends the tile as END, BLOCK and PRIM are folded into the next record), so the arm after is_end is never taken. The text also names the is_end arm of the same line, which is covered"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arsize", "axi_arburst", "axi_arlock", "axi_arid[1]",
+          "tri_data[412]", "tri_data[413]", "tri_data[414]", "tri_data[415]"]
+reason = "fixed AXI fields (16-byte beats, INCR, no lock, IDs 0 and 1 only) and the reserved packet flags, which the interface defines as constants"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.stage1_q"]
+modes  = ["func"]
+reason = "asynchronous core reset input, synchronized into clk before it resets the core"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_rst_reg_core_sync.stage1_q", "u_rst_reg_sync.stage1_q"]
+modes  = ["func"]
+reason = "asynchronous register-port reset input, synchronized into clk_reg and, for the core side of the handshake, into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_q", "u_reg_file.ack_q"]
+reason = "request and acknowledge levels of the 4-phase register handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.addr_in_q", "u_reg_port.wdata_in_q", "u_reg_port.write_in_q"]
+reason = "held stable from request to acknowledge; the core side samples them only once its request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_file.rdata_hold_q"]
+to     = ["u_reg_port.rdata_q"]
+reason = "held until the request falls; the clk_reg side loads it only once its acknowledge synchronizer shows the acknowledge"
+
+# ---------------------------------------------------------------- faults
+# The patch takes the gate out of the copy's reset_gate, so make eco-reset-src
+# must have run.
+[[fault]]
+patch = "eco/reset/faults/ungated_outputs.patch"
+fails = "bench:run/test=reset_outputs,case=resets,case_dir=cases"
+
+# The acknowledge register resets high, so reg_ack would rise with rst_reg_n.
+[[fault]]
+patch = "eco/reset/faults/reg_ack_reset_high.patch"
+fails = "bench:run/test=reset_outputs,case=resets,case_dir=cases"
+
+# The register port ignores a request that is high as its reset is released.
+[[fault]]
+patch = "eco/reset/faults/stale_request.patch"
+fails = "bench:run/test=reset_outputs,case=resets,case_dir=cases"
+
+# The core holds tile_cmd_ready low while a command offered at its reset's
+# release stays valid.
+[[fault]]
+patch = "eco/reset/faults/stale_command.patch"
+fails = "bench:run/test=reset_outputs,case=resets,case_dir=cases"
