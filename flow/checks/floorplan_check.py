@@ -4,15 +4,15 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import re
 import sys
-from collections import defaultdict
+from collections import defaultdict, namedtuple
 from pathlib import Path
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-UTILIZATION        = 53.0
 UTILIZATION_SLACK  = 0.5
 ASPECT             = 1.5
 ASPECT_SLACK       = 0.02
@@ -31,6 +31,22 @@ INTERFACE_EDGES    = [
 ]
 ORIENTATIONS       = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 LAYER_ORDER        = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+EDGES              = ["bottom", "right", "top", "left"]
+
+# ----------------------------------------------------------------------------
+# Targets by layout
+# ----------------------------------------------------------------------------
+# With CORE_SIZE set, CORE_UTILIZATION only names the start figure. The frozen
+# block's setting must equal its target, the compact derivative's must be its
+# measured start figure rounded to a whole percent.
+Layout = namedtuple("Layout", "utilization setting final_utilization die_area pin_order macro_places routed")
+
+LAYOUTS = {
+    #                 start  setting    final  die um2  pin order  macro places  routed DEF
+    "frozen":  Layout(53.0,  "target",  None,  None,    False,     False,        False),
+    "grade":   Layout(53.0,  "target",  None,  None,    True,      True,         True),
+    "compact": Layout(62.6,  "rounded", 70.0,  23500.0, True,      False,        True),
+}
 
 
 class Faults:
@@ -50,9 +66,15 @@ def read_settings(paths):
     settings = {}
     lines = [line for path in paths for line in Path(path).read_text().splitlines()]
     for line in lines:
-        found = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if found:
-            settings[found.group(1)] = found.group(2)
+        found = re.match(r"^\s*(?:export\s+)?(\w+)\s*([:?+]?)=\s*(.*?)\s*$", line)
+        if not found:
+            continue
+        name, operator, value = found.groups()
+        if operator == "?" and name in settings:
+            continue
+        if operator == "+" and name in settings:
+            value = f"{settings[name]} {value}".strip()
+        settings[name] = value
     return settings
 
 
@@ -80,18 +102,40 @@ def read_lef(paths):
     return cells
 
 
-def def_sections(path):
+Def = namedtuple("Def", "path text units die sections rows core")
+
+
+def read_def(path, wanted):
+    """A DEF cut short, or without a wanted section, ends the check."""
     text = Path(path).read_text()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    if not text.rstrip().endswith("END DESIGN"):
+        sys.exit(f"FAIL  {path} ends before END DESIGN")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not units or not die:
+        sys.exit(f"FAIL  {path} has no UNITS or DIEAREA line")
+    units = int(units.group(1))
+
     sections = {}
-    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
-        found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
-        sections[name] = [item.strip() for item in found.group(1).split(";")] if found else []
+    for name in wanted:
+        found = re.search(rf"^{name} (\d+) ;(.*?)^END {name}$", text, re.S | re.M)
+        if not found:
+            sys.exit(f"FAIL  {path} has no {name} section")
+        items = [item.strip() for item in found.group(2).split(";")]
+        items = [item for item in items if item]
+        heads = sum(item.startswith("- ") for item in items)
+        if heads != int(found.group(1)):
+            sys.exit(f"FAIL  {path}: {name} holds {heads} items, its header {found.group(1)}")
+        sections[name] = items
+
     site_height = round(0.27 * units)
     rows = [(int(x), int(y), int(x) + int(count) * int(step), int(y) + site_height)
             for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
-    return text, units, die, sections, rows
+    if not rows:
+        sys.exit(f"FAIL  {path} has no ROW line")
+    core = (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[3] for row in rows))
+    return Def(path, text, units, [int(value) for value in die.groups()], sections, rows, core)
 
 
 def components(section):
@@ -139,10 +183,51 @@ def nets(section):
     return found
 
 
+def macros_of(placed, cells):
+    return {name.replace("\\", ""): item for name, item in placed.items()
+            if cells.get(item["master"], {}).get("class", "").startswith("BLOCK")}
+
+
+def macro_places(placed, cells):
+    return {name: (item["master"], item["x"], item["y"], item["orient"])
+            for name, item in macros_of(placed, cells).items()}
+
+
+# ----------------------------------------------------------------------------
+# Area
+# ----------------------------------------------------------------------------
+def measure_area(layout_def, cells, fillers):
+    """Cell, tap and macro area; fillers and decaps count only when asked."""
+    area = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+    unknown, unscanned = [], []
+    for name, item in components(layout_def.sections["COMPONENTS"]).items():
+        master = cells.get(item["master"])
+        if master is None:
+            unknown.append(item["master"])
+            continue
+        if not fillers and ("SPACER" in master["class"] or re.match(r"^(FILLER|DECAP)", item["master"])):
+            continue
+        size = master["size"][0] * master["size"][1]
+        if master["class"].startswith("BLOCK"):
+            area["macros"] += size
+        elif "WELLTAP" in master["class"]:
+            area["taps"] += size
+        else:
+            area["cells"] += size
+        if item["master"].startswith("DFF"):
+            unscanned.append(name)
+    west, south, east, north = layout_def.core
+    width = (east - west) / layout_def.units
+    height = (north - south) / layout_def.units
+    used = 100.0 * sum(area.values()) / (width * height)
+    return {"area": area, "width": width, "height": height, "used": used, "unknown": unknown,
+            "unscanned": unscanned}
+
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def check_settings(settings, faults):
+def check_settings(settings, layout, start, faults):
     def value(name):
         if name not in settings:
             faults.check(False, f"settings: {name} is missing")
@@ -157,7 +242,13 @@ def check_settings(settings, faults):
             faults.check(False, f"settings: {name} = {text} is no number")
             return None
 
-    faults.check(number("CORE_UTILIZATION") == UTILIZATION, f"settings: utilization {UTILIZATION} %")
+    if layout.setting == "target":
+        faults.check(number("CORE_UTILIZATION") == layout.utilization, f"settings: utilization {layout.utilization} %")
+    else:
+        setting = number("CORE_UTILIZATION")
+        rounded = math.floor(start + 0.5)
+        faults.check(setting == rounded, f"settings: utilization {settings.get('CORE_UTILIZATION')} % is the "
+                                         f"start figure {start:.2f} % rounded ({rounded})")
     faults.check(number("CORE_ASPECT") == ASPECT, f"settings: aspect ratio {ASPECT}")
     faults.check((number("MACRO_HALO") or 0) >= HALO, f"settings: macro halo at least {HALO} um")
     channel = number("BANK_CHANNEL_WIDTH")
@@ -173,40 +264,23 @@ def check_settings(settings, faults):
     faults.check(number("SCAN_CHAINS") == CHAINS, f"settings: {CHAINS} scan chains")
 
 
-def check_floorplan(path, cells, faults):
-    text, units, die, sections, rows = def_sections(path)
-    placed = components(sections["COMPONENTS"])
-    core_west = min(row[0] for row in rows)
-    core_south = min(row[1] for row in rows)
-    core_east = max(row[2] for row in rows)
-    core_north = max(row[3] for row in rows)
-    width = (core_east - core_west) / units
-    height = (core_north - core_south) / units
-
-    area = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
-    unscanned = []
-    for name, item in placed.items():
-        master = cells.get(item["master"])
-        if master is None:
-            faults.check(False, f"floorplan: no LEF for {item['master']}")
-            continue
-        size = master["size"][0] * master["size"][1]
-        if master["class"].startswith("BLOCK"):
-            area["macros"] += size
-        elif "WELLTAP" in master["class"]:
-            area["taps"] += size
-        else:
-            area["cells"] += size
-        if item["master"].startswith("DFF"):
-            unscanned.append(name)
-    used = 100.0 * sum(area.values()) / (width * height)
+def check_floorplan(plan, measured, layout, faults):
+    area, width, height, used = measured["area"], measured["width"], measured["height"], measured["used"]
+    for master in measured["unknown"]:
+        faults.check(False, f"floorplan: no LEF for {master}")
     print(f"      core {width:.3f} x {height:.3f} um, cells {area['cells']:.1f}, taps {area['taps']:.1f}, "
           f"macros {area['macros']:.1f} um2")
+    unscanned = measured["unscanned"]
     faults.check(not unscanned, f"floorplan: every flop is a scan flop ({len(unscanned)} are not)")
-    faults.check(abs(used - UTILIZATION) <= UTILIZATION_SLACK,
-                 f"floorplan: utilization {used:.2f} % within {UTILIZATION} +- {UTILIZATION_SLACK} %")
+    faults.check(abs(used - layout.utilization) <= UTILIZATION_SLACK,
+                 f"floorplan: utilization {used:.2f} % within {layout.utilization} +- {UTILIZATION_SLACK} %")
     faults.check(abs(width / height - ASPECT) <= ASPECT_SLACK, f"floorplan: aspect ratio {width / height:.3f}")
-    return (core_west, core_south, core_east, core_north), units
+    if layout.die_area is not None:
+        die_width = (plan.die[2] - plan.die[0]) / plan.units
+        die_height = (plan.die[3] - plan.die[1]) / plan.units
+        faults.check(die_width * die_height <= layout.die_area,
+                     f"floorplan: die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:,.1f} um2, "
+                     f"at most {layout.die_area:,.0f} um2")
 
 
 def macro_box(item, cells, units):
@@ -215,8 +289,7 @@ def macro_box(item, cells, units):
 
 
 def check_macros(placed, cells, units, core, rows, faults):
-    macros = {name.replace("\\", ""): item for name, item in placed.items()
-              if cells.get(item["master"], {}).get("class", "").startswith("BLOCK")}
+    macros = macros_of(placed, cells)
     faults.check(len(macros) == 19, f"macros: 19 placed ({len(macros)} found)")
 
     halo = round(HALO * units)
@@ -414,33 +487,143 @@ def check_chains(placed, net_pins, placed_pins, cells, faults):
                  f"scan enable: a tree of {buffers} buffers reaches every SE pin ({len(scan_flops - reached)} not)")
 
 
+# ----------------------------------------------------------------------------
+# Checks against the reference layout
+# ----------------------------------------------------------------------------
+def pins_by_edge(layout_def):
+    """Signal pins of each edge, sorted by their place along the edge."""
+    edges = defaultdict(list)
+    for name, pin in pins(layout_def.sections["PINS"]).items():
+        if pin["special"]:
+            continue
+        if pin["x"] is None:
+            edges["unplaced"].append((0, name))
+            continue
+        edge = edge_of(pin, layout_def.die)
+        edges[edge].append((pin["x"] if edge in ("top", "bottom") else pin["y"], name))
+    return {edge: [name for _, name in sorted(found)] for edge, found in edges.items()}
+
+
+def check_pin_order(placed_def, reference_def, faults):
+    placed = pins_by_edge(placed_def)
+    reference = pins_by_edge(reference_def)
+    for edge in EDGES:
+        names, wanted = placed.get(edge, []), reference.get(edge, [])
+        detail = ""
+        if set(names) != set(wanted):
+            detail = f" (missing {sorted(set(wanted) - set(names))[:3]}, extra {sorted(set(names) - set(wanted))[:3]})"
+        elif names != wanted:
+            place = next(index for index, (name, other) in enumerate(zip(names, wanted)) if name != other)
+            detail = f" (place {place + 1}: {names[place]}, the reference has {wanted[place]})"
+        faults.check(bool(wanted) and names == wanted,
+                     f"pins: {edge} edge holds the reference's {len(wanted)} pins in its order{detail}")
+    unplaced = placed.get("unplaced", []) + reference.get("unplaced", [])
+    faults.check(not unplaced, f"pins: every pin placed here and in the reference {unplaced[:4]}")
+
+
+def check_macro_places(placed, reference_def, cells, die, faults):
+    reference = macro_places(components(reference_def.sections["COMPONENTS"]), cells)
+    macros = macro_places(placed, cells)
+    moved = sorted(name for name, place in reference.items() if macros.get(name) != place)
+    extra = sorted(set(macros) - set(reference))
+    details = [f"{name} at {' '.join(map(str, macros[name][1:]))}, the reference "
+               f"{' '.join(map(str, reference[name][1:]))}" for name in moved[:2] if name in macros]
+    faults.check(die == reference_def.die, "outline: die as in the reference")
+    faults.check(bool(reference) and not moved and not extra,
+                 f"macros: {len(reference)} at the reference's places and orientations "
+                 f"({len(moved)} moved or missing, {len(extra)} extra) {details}")
+
+
+# ----------------------------------------------------------------------------
+# Checks of the routed block
+# ----------------------------------------------------------------------------
+def check_routed(routed_def, placed_def, placed, cells, layout, faults):
+    routed = components(routed_def.sections["COMPONENTS"])
+    same_macros = macro_places(routed, cells) == macro_places(placed, cells)
+    faults.check(routed_def.die == placed_def.die and routed_def.core == placed_def.core and same_macros,
+                 "routed: die, core and macros as in the placed DEF")
+
+    if layout.final_utilization is not None:
+        measured = measure_area(routed_def, cells, fillers=False)
+        unknown = sorted(set(measured["unknown"]))
+        faults.check(not unknown, f"routed: every master has a LEF {unknown[:4]}")
+        area = measured["area"]
+        print(f"      routed cells {area['cells']:.1f}, taps {area['taps']:.1f}, macros {area['macros']:.1f} um2")
+        faults.check(measured["used"] <= layout.final_utilization,
+                     f"routed: utilization {measured['used']:.2f} % at most {layout.final_utilization} %, "
+                     f"fillers and decaps left out")
+
+    wires = re.findall(r"(?:ROUTED|NEW) (M\d)", "\n".join(routed_def.sections["NETS"]))
+    too_high = sorted({layer for layer in wires
+                       if LAYER_ORDER.index(layer) > LAYER_ORDER.index(SIGNAL_TOP_LAYER)})
+    faults.check(bool(wires) and not too_high,
+                 f"routing: no signal wire above {SIGNAL_TOP_LAYER} in the routed DEF {too_high}, "
+                 f"{len(wires)} wire segments read")
+
+
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--layout", choices=LAYOUTS, default="frozen")
     parser.add_argument("--settings", nargs="+", required=True, help="later files override earlier ones")
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--placed-def", required=True)
+    parser.add_argument("--reference-def", help="pin order and macro places to keep")
+    parser.add_argument("--routed-def")
+    parser.add_argument("--placed-only", action="store_true", help="a placed layout, checked without its routes")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
+    layout = LAYOUTS[arguments.layout]
+    if arguments.placed_only:
+        layout = layout._replace(routed=False)
+        print("      placed only: the final utilization and the routes are not checked")
+
+    needs = {"--reference-def": (arguments.reference_def, layout.pin_order or layout.macro_places),
+             "--routed-def": (arguments.routed_def, layout.routed)}
+    for option, (path, needed) in needs.items():
+        if needed and not path:
+            sys.exit(f"FAIL  the {arguments.layout} layout needs {option}")
+        if path and not needed:
+            sys.exit(f"FAIL  the {arguments.layout} layout takes no {option}")
 
     faults = Faults()
-    for path in [*arguments.settings, arguments.floorplan_def, arguments.placed_def, *arguments.lef]:
-        if not Path(path).is_file():
+    inputs = [arguments.reference_def, arguments.routed_def]
+    for path in [*arguments.settings, arguments.floorplan_def, arguments.placed_def, *inputs, *arguments.lef]:
+        if path and not Path(path).is_file():
             sys.exit(f"FAIL  missing input {path}")
 
+    # Settings and floorplan
     cells = read_lef(arguments.lef)
-    check_settings(read_settings(arguments.settings), faults)
-    core, units = check_floorplan(arguments.floorplan_def, cells, faults)
+    plan = read_def(arguments.floorplan_def, ["COMPONENTS"])
+    measured = measure_area(plan, cells, fillers=True)
+    check_settings(read_settings(arguments.settings), layout, measured["used"], faults)
+    check_floorplan(plan, measured, layout, faults)
 
-    text, units, die, sections, rows = def_sections(arguments.placed_def)
+    # Placed block
+    placed_def = read_def(arguments.placed_def, ["COMPONENTS", "PINS", "NETS"])
+    units, die, sections, rows = placed_def.units, placed_def.die, placed_def.sections, placed_def.rows
     placed = components(sections["COMPONENTS"])
     unknown = sorted({item["master"] for item in placed.values() if item["master"] not in cells})
     faults.check(not unknown, f"placed: every master has a LEF {unknown[:4]}")
     unplaced = [name for name, item in placed.items() if item["x"] is None]
     faults.check(not unplaced, f"placed: every instance placed ({len(unplaced)} not)")
-    check_macros(placed, cells, units, core, rows, faults)
+    check_macros(placed, cells, units, plan.core, rows, faults)
     placed_pins = pins(sections["PINS"])
     check_pins(placed_pins, die, units, faults)
-    check_layers(text, faults)
+
+    # Reference layout
+    if arguments.reference_def:
+        wanted = ["PINS", "COMPONENTS"] if layout.macro_places else ["PINS"]
+        reference_def = read_def(arguments.reference_def, wanted)
+        if layout.pin_order:
+            check_pin_order(placed_def, reference_def, faults)
+        if layout.macro_places:
+            check_macro_places(placed, reference_def, cells, die, faults)
+
+    # Routing layers and routed block
+    if arguments.routed_def:
+        check_routed(read_def(arguments.routed_def, ["COMPONENTS", "NETS"]), placed_def, placed, cells, layout, faults)
+    else:
+        check_layers(placed_def.text, faults)
     check_chains(placed, nets(sections["NETS"]), placed_pins, cells, faults)
 
     print(f"{len(faults.items)} failed")
