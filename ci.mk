@@ -7,15 +7,19 @@ ECO_SIGNOFF_CONFIG   = signoff/gardiner_pa_eco.toml
 CI_FUNCTION          = lock,design,bench,coverage,mutants
 CI_ECO_FUNCTION      = lock,design,bench
 
-# Four lanes run side by side, with 15 threads in all: the RTL's function
+# Five lanes run side by side, with 15 threads in all: the RTL's function
 # checks, the sources of both ECOs, the frozen flow through placement with its
-# checks, and the 1.0 GHz grade through placement. Each lane's steps run in order.
-CI_LANES             = 6:model-test,cases-check,ci-function \
+# checks, and the 1.0 GHz grade and the compact derivative through placement.
+# Each lane's steps run in order. The floorplan checks of the grade and the
+# derivative read the frozen placement of the third lane, which is its first
+# step, done minutes before theirs.
+CI_LANES             = 5:model-test,cases-check,ci-function \
                        3:eco-src,eco-model,ci-eco-function,eco-bench-frozen,eco-reset-src,ci-reset-eco-function,eco-reset-bench-release \
                        3:place,check-flow,check-flow-bad,check-floorplan,check-floorplan-bad,equiv,ci-early \
-                       3:grade-design,ci-grade-function,grade-place,grade-equiv-placed,grade-early
+                       2:grade-design,ci-grade-function,grade-place,grade-equiv-placed,grade-early,check-floorplan-grade-placed \
+                       2:compact-design,ci-compact-function,compact-place,compact-check-flow,compact-equiv-placed,compact-early,check-floorplan-compact-placed
 
-.PHONY: ci ci-function ci-eco-function ci-reset-eco-function ci-grade-function ci-early
+.PHONY: ci ci-function ci-eco-function ci-reset-eco-function ci-grade-function ci-compact-function ci-early
 
 ci:
 	scripts/ci_steps.sh $(CI_LANES)
@@ -36,6 +40,10 @@ CI_GRADE_FUNCTION    = lock,design
 
 ci-grade-function: grade-design
 	signoff run $(GRADE_CONFIG) --only $(CI_GRADE_FUNCTION) -j $(NUM_THREADS) --out build/signoff-ci-grade
+
+# ---------------------------------------------------------------- sign-off of the compact derivative, lock and design
+ci-compact-function: compact-design
+	signoff run $(COMPACT_CONFIG) --only $(CI_GRADE_FUNCTION) -j $(NUM_THREADS) --out build/signoff-ci-compact
 
 # ---------------------------------------------------------------- sign-off, placed constraints and taps
 ci-early: $(FLOW_RESULTS)/3_3_detail_place.def

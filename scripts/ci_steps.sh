@@ -5,9 +5,10 @@
 # Each argument is one lane, THREADS:STEP,STEP,... of make targets. The lanes
 # run side by side and the steps of a lane in order, each with the lane's thread
 # count. Every step runs even after a failure, so one landing shows every miss.
-# The last line is the count.
-mkdir -p build/ci
-rm -f build/ci/*.result
+# The last line is the count. LANES_DIR names the folder of the logs.
+lanes_dir=${LANES_DIR:-build/ci}
+mkdir -p "$lanes_dir"
+rm -f "$lanes_dir"/*.result
 
 run_lane() {
   local threads=${1%%:*}
@@ -16,8 +17,8 @@ run_lane() {
   for step in ${steps//,/ }; do
     start=$(date +%s)
     status=pass
-    make --no-print-directory NUM_THREADS="$threads" "$step" > "build/ci/$step.log" 2>&1 || status=FAIL
-    echo "$status $(( $(date +%s) - start ))" > "build/ci/$step.result"
+    make --no-print-directory NUM_THREADS="$threads" "$step" > "$lanes_dir/$step.log" 2>&1 || status=FAIL
+    echo "$status $(( $(date +%s) - start ))" > "$lanes_dir/$step.result"
   done
 }
 
@@ -37,8 +38,8 @@ failed_steps=""
 for lane in "$@"; do
   steps=${lane#*:}
   for step in ${steps//,/ }; do
-    if [ -f "build/ci/$step.result" ]; then
-      read -r status seconds < "build/ci/$step.result"
+    if [ -f "$lanes_dir/$step.result" ]; then
+      read -r status seconds < "$lanes_dir/$step.result"
     else
       status=FAIL
       seconds=0
@@ -50,7 +51,7 @@ for lane in "$@"; do
       failed=$((failed + 1))
       failed_steps="$failed_steps $step"
       echo "FAIL  $step  ($seconds s)"
-      tail -n 25 "build/ci/$step.log" | sed 's/^/      /'
+      tail -n 25 "$lanes_dir/$step.log" | sed 's/^/      /'
     fi
   done
 done
