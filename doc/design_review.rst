@@ -268,3 +268,112 @@ flag, a hang, a wrong number of fills), so the model stays the proof.
        fill, and the way's count is set to the group's size.
      - in the design
      - +test=random_a, +test=errors, ``lookup_pipeline.m``
+
+
+================================
+3  Compact derivative findings
+================================
+
+The floorplan plan of the compact derivative (the Gardiner-PA Compact
+Derivative document, section 3) was given with the requirements alone to a
+reviewer who had no part in it, after one trial layout (run 11) had shown the
+macro stack to fit. Findings 22 to 30 are the faults that the reviewer could
+show with a worked case. Severity is *high* where a limit or a requirement
+would be missed, *medium* where a figure of the plan is wrong or a risk is not
+covered, and *low* where a statement is wrong without effect on the layout.
+The plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 10 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Outcome
+     - Covered by
+   * - 22
+     - Counted as in release 1.1, the derivative starts at (7,180 + 120 +
+       6,574) / 22,166 = 62.6%, not the 53% of requirement 8. At 53% the core
+       alone would need 26,180 um2, more than the whole die allowed.
+     - high
+     - The plan gives 62.6% as the derivative's starting figure, derived from
+       its die, and says why 53% cannot hold. The derivative's limits replace
+       the outline goal with the die area, and the floorplan check holds
+       62.6% +- 0.5% at the floorplan and at most 70% after routing.
+     - plan, section 3.2
+     - ``make check-floorplan-compact``, layout run 12
+   * - 23
+     - The 58 um west region has 6,095 um2 of rows. At the 0.60 placement
+       density it holds 3,657 um2, about half the logic that the plan puts
+       west of the cluster, and the south strip of 2,857 um2 had no unit.
+     - medium
+     - The plan gives each region's contents and density, with the west
+       logic's spill into the south strip, and the densities are read on the
+       placed design.
+     - plan, section 3.2
+     - layout runs 11 and 12 (west 58%, south 55%, channels 43%, east 59%
+       placed)
+   * - 24
+     - The SRAMs keep their area and 28.5 mW, so the logic's 63.5 mW stands
+       on 22% fewer rows, and the worst drop, in the logic, rises by about 30%
+       rather than the 18% of the die: VDD 2.5% and VSS 2.05% (est.).
+     - medium
+     - The plan quotes 2.5% and 2.05% (est.), and sign-off's IR check runs on
+       the routed block.
+     - plan, section 3.6
+     - sign-off run 19, ``ir``
+   * - 25
+     - The cluster stands 0.3 um below the core's north edge, so 1.7 um of the
+       top row's 2 um halo lies beyond the core, and the stack with that space
+       is 120.99 um, not the 120.69 um the text gave.
+     - medium
+     - The plan states both figures and that no row can stand beyond the
+       core, so the halo still keeps every cell 2 um away. 449 rows leave
+       0.54 um for the north space and the grid snap.
+     - plan, sections 3.1 and 3.3
+     - floorplan check (halos, no row inside a halo), sign-off ``macros``
+   * - 26
+     - The clock pin lies 172 um (Manhattan) from the top clock pin of C4 and
+       213 um from the east strip's north-east corner, not 125 um.
+     - low
+     - The distances are corrected. Every sink is still 4 to 11 um nearer
+       than in release 1.1.
+     - plan, section 3.7
+     - clock check on layout run 12
+   * - 27
+     - 418 east pins at 0.58 um on each layer give a pin on every twelfth
+       M4 track but every ninth M6 track.
+     - low
+     - The wording is corrected. The pins fit on both layers.
+     - plan, section 3.5
+     - floorplan check (pin sides, layers and order), sign-off ``frozen``
+   * - 28
+     - Release 1.1's 69 M6 edges were explained as 36 at the crossing and 20
+       beside the queue, so "about 70 at the crossing" double-counts, and 13
+       edges were left unplaced.
+     - low
+     - The plan expects about 36 at the crossing and 20 beside the queue, with
+       the rest over C1 and channel A, and recomputes the M6 tracks of the
+       crossing.
+     - plan, section 3.10
+     - layout run 12, congestion report
+   * - 29
+     - The limits ask for no negative hold at FF with 8 ps of uncertainty,
+       which release 1.1 met with +4.9 ps, while the plan called 10 ps a
+       limit.
+     - low
+     - The plan names 10 ps as the derivative's own design target, as the
+       1.0 GHz grade's was, beside the limits.
+     - plan, section 1
+     - sign-off run 19, ``slack``
+   * - 30
+     - End caps follow row pieces, and the pieces beside the macros do not
+       shrink with the die, so the taps were expected at 127 to 135 um2
+       rather than 120 um2.
+     - low
+     - No change. The floorplan of run 11 measured 119.9 um2 of taps, since
+       449 rows replace 490 along their whole width.
+     - no change
+     - layout run 11, ``outline.tcl``
