@@ -26,7 +26,7 @@ COMPACT_GATE_BENCH    = $(COMPACT_BUILD)/gate-bench
 COMPACT_GATE_RTL      = $(abspath $(SIM_KIT_CELLS) $(COMPACT_BUILD)/scan/good/netlist.v $(SIM_MACROS))
 
 .PHONY: compact-src compact-design compact-synth compact-place compact-route compact-checks \
-        compact-check-floorplan compact-scan-shift compact-reset-x \
+        compact-check-floorplan compact-scan-shift compact-scan-shift-bad compact-reset-x \
         compact-reset-x-routed compact-equiv compact-equiv-placed compact-check-flow compact-workload compact-early \
         compact-views signoff-compact release-compact
 
@@ -58,6 +58,11 @@ compact-check-floorplan: compact-route
 compact-scan-shift: compact-route
 	$(COMPACT_MAKE) scan-shift $(COMPACT_SCAN)
 
+# One flop of chain 3 bypassed in a copy of the routed netlist must fail that
+# chain alone.
+compact-scan-shift-bad: compact-scan-shift
+	$(COMPACT_MAKE) scan-shift-bad $(COMPACT_SCAN)
+
 compact-reset-x: compact-src
 	$(COMPACT_MAKE) reset-x $(COMPACT_RESET)
 
@@ -80,10 +85,12 @@ compact-workload: compact-scan-shift
 	    BENCH_RTL="$(COMPACT_GATE_RTL)" BENCH_KIT_CELLS= BENCH_PERIOD=$(COMPACT_PERIOD_NS)
 	@grep '^FIGURE' $(COMPACT_GATE_BENCH)/logs/workload.log
 
+# The clock and threshold checks must fail on the placed block, which has no
+# tree, and on the routed netlist made all SLVT.
 compact-checks: compact-route compact-check-floorplan
-	$(COMPACT_MAKE) check-clock check-vt
-	$(MAKE) --no-print-directory compact-scan-shift compact-reset-x compact-reset-x-routed compact-equiv \
-	    compact-workload
+	$(COMPACT_MAKE) check-clock check-clock-bad check-vt check-vt-bad
+	$(MAKE) --no-print-directory compact-scan-shift compact-scan-shift-bad compact-reset-x compact-reset-x-routed \
+	    compact-equiv compact-workload
 
 # ---------------------------------------------------------------- hand-off views
 COMPACT_VIEWS         = VIEWS_DB=$(COMPACT_ROUTED_DB) VIEWS_GDS=$(COMPACT_FLOW)/final/$(DESIGN_TOP).gds \
