@@ -21,8 +21,14 @@ CI_LANES             = 5:model-test,cases-check,ci-function \
 
 .PHONY: ci ci-function ci-eco-function ci-reset-eco-function ci-grade-function ci-compact-function ci-early
 
+# Both patched copies are made once before the lanes start. Every lane then
+# takes them as they are (make -o), since two makes that hash a copy's inputs
+# at once trip over each other's scratch file.
+CI_COPIES            = build/eco/inputs.sha256 build/eco-reset/inputs.sha256
+
 ci:
-	scripts/ci_steps.sh $(CI_LANES)
+	$(MAKE) --no-print-directory eco-src eco-reset-src
+	LANES_MAKE_ARGS="$(addprefix -o ,$(CI_COPIES))" scripts/ci_steps.sh $(CI_LANES)
 
 # ---------------------------------------------------------------- sign-off, sources only
 ci-function:

@@ -5,7 +5,8 @@
 # Each argument is one lane, THREADS:STEP,STEP,... of make targets. The lanes
 # run side by side and the steps of a lane in order, each with the lane's thread
 # count. Every step runs even after a failure, so one landing shows every miss.
-# The last line is the count. LANES_DIR names the folder of the logs.
+# The last line is the count. LANES_DIR names the folder of the logs, and
+# LANES_MAKE_ARGS adds arguments to every step's make.
 lanes_dir=${LANES_DIR:-build/ci}
 mkdir -p "$lanes_dir"
 rm -f "$lanes_dir"/*.result
@@ -17,7 +18,7 @@ run_lane() {
   for step in ${steps//,/ }; do
     start=$(date +%s)
     status=pass
-    make --no-print-directory NUM_THREADS="$threads" "$step" > "$lanes_dir/$step.log" 2>&1 || status=FAIL
+    make --no-print-directory NUM_THREADS="$threads" ${LANES_MAKE_ARGS:-} "$step" > "$lanes_dir/$step.log" 2>&1 || status=FAIL
     echo "$status $(( $(date +%s) - start ))" > "$lanes_dir/$step.result"
   done
 }
