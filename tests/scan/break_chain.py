@@ -50,6 +50,10 @@ def main():
     start, end = instance_span(text, bypassed)
     feed = pin_net(text[start:end], "SI").group(1)
 
+    # An escaped name ends at white space, so it keeps a space before the ")".
+    if feed.startswith("\\"):
+        feed += " "
+
     start, end = instance_span(text, target)
     statement = text[start:end]
     match = pin_net(statement, "SI")
