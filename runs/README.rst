@@ -28,6 +28,8 @@ Run  Commit    Stage reached   WNS     TNS   Hold WNS       Overflow            
 8    1d46951   ECO, GDS        +10.9   0     +4.2 (FF)      incremental         0       50,883  7,920, 55.8%
 9    1969800   ECO, GDS        +10.8   0     +4.2 (FF)      incremental         0       50,887  7,920, 55.8%
 10   54237a4   routed, GDS     +53.4   0     +16.4 (FF)     84 M6 edges, note   0       53,318  8,094, 56%
+11   2e30757   routed, GDS     +51.5   0     +15.4 (FF)     62 M6 edges, note   0       53,519  8,027, 66.4%
+12   2e30757   routed, GDS     +75.3   0     +15.1 (FF)     90 M6 edges, note   0       53,752  8,018, 66.4%
 ===  ========  ==============  ======  ====  =============  ==================  ======  ======  ===========================
 
 Run 3's overflow counts global-route edges over a capacity derated by 25%;
@@ -49,6 +51,13 @@ Run 10 is the 1.0 GHz grade, release 1.1's function laid out again for a
 1.0 ns clock, and its slack is against that clock. Its 84 M6 edges over the
 derated capacity all had free tracks, and its figures are the layout tool's
 after the hold ECO on the routed database.
+Runs 11 and 12 are the compact derivative, release 1.1's function in a die of
+23,498 um2, and their utilization counts the cells with taps and macros over
+the smaller core. Run 11 was a trial, built before the plan's review with the
+settings of commit ``2e30757`` less the kept port nets, and its layout failed
+sign-off's port buffer item on ``rst_n``. Run 12 is the derivative's layout.
+Their M6 edges lie over C1, C2 and C3 (87 of 90 in run 12, the others beside
+the queue macro and in the south strip), every one with free tracks.
 
 Records:
 
@@ -72,8 +81,14 @@ Records:
   trials of the flops' threshold, routing and the hold ECO.
 - ``013_release_1_2.rst``: the clean ``make signoff`` of all four and the
   release run of the 1.0 GHz grade, release 1.2.
+- ``014_compact.rst``: the compact derivative's trial and layout, the port
+  net that a repair split, and its first sign-off.
+- ``015_release_1_3.rst``: the clean ``make signoff`` of all five layouts and
+  the release run of the compact derivative, release 1.3.
 
-``layout.png`` is ``build/grade/flow/routed.png`` of run 10 (``make
-grade-route``), reduced to 560 pixels with ImageMagick (``convert -resize 560x
--colors 48``). ``layout_850.png`` is ``build/eco-reset/flow/routed.png`` of
-run 9 (``make eco-reset``), reduced the same way.
+``layout.png`` is ``build/compact/flow/routed.png`` of run 12 (``make
+compact-route``), reduced to 560 pixels with ImageMagick (``convert -resize
+560x -colors 48``). ``layout_1g.png`` is ``build/grade/flow/routed.png`` of
+run 10 (``make grade-route``) and ``layout_850.png`` is
+``build/eco-reset/flow/routed.png`` of run 9 (``make eco-reset``), reduced the
+same way.

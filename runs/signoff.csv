@@ -39,6 +39,26 @@ gardiner_pa_1g,strip_triangles_per_cycle,1
 gardiner_pa_1g,synth_cells,42708
 gardiner_pa_1g,timed_endpoints,45068
 gardiner_pa_1g,wire_length_um,477628
+gardiner_pa_compact,bench_lanes,3
+gardiner_pa_compact,bench_list_cycles,1500
+gardiner_pa_compact,bench_list_triangles,1500
+gardiner_pa_compact,bench_strip_cycles,1504
+gardiner_pa_compact,bench_strip_triangles,1504
+gardiner_pa_compact,cell_area_um2,8017.85
+gardiner_pa_compact,core_area_um2,22166.2
+gardiner_pa_compact,die_area_um2,23498.4
+gardiner_pa_compact,excepted_endpoints,1140
+gardiner_pa_compact,exceptions,26
+gardiner_pa_compact,hold_slack_ns,0.015316
+gardiner_pa_compact,list_triangles_per_lane_bound,1
+gardiner_pa_compact,max_delays_ns,1.176
+gardiner_pa_compact,period_ns,1.176
+gardiner_pa_compact,power_mw,91.9109
+gardiner_pa_compact,setup_slack_ns,0.088536
+gardiner_pa_compact,strip_triangles_per_cycle,1
+gardiner_pa_compact,synth_cells,42803
+gardiner_pa_compact,timed_endpoints,45068
+gardiner_pa_compact,wire_length_um,441114
 gardiner_pa_eco,bench_lanes,3
 gardiner_pa_eco,bench_list_cycles,1500
 gardiner_pa_eco,bench_list_triangles,1500
