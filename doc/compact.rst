@@ -260,7 +260,7 @@ The SRAMs keep their area and their 28.5 mW, so the whole loss of area falls
 on the logic, whose 63.5 mW (est.) now stands on 22% fewer rows. Scaled by
 that density, the worst drop, which lies in the logic, rises by about 30%.
 
-The M9 straps, the block's supply pins, number eight pairs across 182.8 um
+The M9 straps, the block's supply pins, number nine pairs across 182.8 um
 of core.
 
 3.7  Clock
@@ -309,3 +309,239 @@ after the derate, for 256 read nets from channel A and the nets that cross
 the block from west to east. The rest of the block is denser, so edges on M2
 to M4 may exceed the derated capacity as well, and any such edge is read on
 the congestion map before detailed routing.
+
+
+=============
+4  Results
+=============
+
+4.1  Layouts
+------------
+
+A trial layout (run 11) was routed before the review of section 3, to see
+the macro stack fit the core, and the plan's regional densities were read on
+it. It met timing and routed with no marker, but sign-off's electrical group
+failed one item: the setup repair at placement had split ``rst_n``'s net and
+joined the first stage of its synchronizer to the pin past the port buffer.
+Layout run 12 keeps the input port nets from every repair and is the
+derivative's layout. The table gives the layout tool's figures.
+
+=======================  ===============  ===============
+Figure                   Run 11 (trial)   Run 12
+=======================  ===============  ===============
+Setup, SS, placed        +45.6 ps         +45.6 ps
+Setup, SS, routed        +51.5 ps         +75.3 ps
+Hold, FF, routed         +15.4 ps         +15.1 ps
+Hold ECO cells           3                1
+M6 edges over derated    62               90
+capacity
+Router markers           0                0
+Cells                    53,519           53,752
+Cell area                8,027 um2        8,018 um2
+Clock insertion, skew    265.8 to 319.5   257.0 to 292.1
+(own check)              ps, 53.7 ps      ps, 35.0 ps
+=======================  ===============  ===============
+
+No layer but M6 goes over its derated capacity, and every such edge has free
+tracks. In run 12 the congestion report's 90 marks lie 62 over C2 and C3, 25
+over C1 and channel A, 2 beside the queue macro and 1 in the south strip (run
+11: 52, 23 and 2 of 77), so the crossing of section 3.10 is where the plan put
+it, and the queue's grid no longer crowds M6 as it did in release 1.1. The
+crossing takes more edges than release 1.1's 36. The rows north of the
+cluster, over which release 1.1 could route east and west on M4, are gone,
+but which nets moved onto the crossing was not traced. The insertion delay of run 11 reached 319.5 ps at the AXI
+read registers in channel B's north mouth, 11 ps over release 1.1. Run 12,
+which differs only by the kept port nets, placed them so that the tree reads
+292.1 ps, within the plan's expectation.
+
+The regions of section 3.2 were read on run 11's placement and routed
+database.
+
+=====================  ==========  ==========  ==========
+Region                 Rows        Placed      Routed
+=====================  ==========  ==========  ==========
+west                   6,087 um2   57.5%       61.7%
+south strip            2,850 um2   55.1%       57.1%
+channels               1,938 um2   42.5%       44.9%
+east                   2,907 um2   59.3%       65.2%
+all rows               13,781 um2  55.3%       59.1%
+=====================  ==========  ==========  ==========
+
+4.2  Sign-off
+-------------
+
+Sign-off run 24 of the clean ``make signoff`` (``runs/015_release_1_3.rst``)
+signed off layout run 12 with ``signoff/gardiner_pa_compact.toml``: 30 checks
+passed, with antenna, rebuilt, levels and record not applicable. The table
+gives its worst slack in ps.
+
+============  ======  =========  =========
+Mode          Corner  Setup      Hold
+============  ======  =========  =========
+func          SS      +88.5      +42.0
+func          TT      +331.1     +25.8
+func          FF      +399.7     +15.3
+shift         SS      +446.3     +42.0
+shift         FF      +808.6     +15.3
+============  ======  =========  =========
+
+The worst setup path runs in the fetch unit from the read length into the
+read address register, and the worst hold path is a scan link between two of
+the fetch unit's beat response flops. Output setup keeps +151.2 ps at SS
+(``axi_araddr[32]``) and output hold +55.4 ps at FF. The reset bounds keep
++249.2 ps (``axi_rready``), +291.2 ps (``axi_arvalid``), +342.0 ps
+(``tri_valid``) and +345.9 ps (``tile_cmd_ready``) at SS against 588, 588, 764
+and 706 ps. The other figures of the run are the following.
+
+===================================  ===================  =============================
+Figure                               Limit                Sign-off run 24
+===================================  ===================  =============================
+Mean clock arrival, SS, TT, FF       <= 350 ps            246, 182 and 147 ps
+Clock skew, port skew at SS          <= 80, 58.8 ps       33.9, 17.6 ps
+Clock slew at the sinks, TT          <= 60 ps             32.2 ps
+Static drop, VDD and VSS (est.)      <= 3%                2.32% at bank 2's upper SRAM,
+                                                          2.19% at bank 3's upper SRAM
+Block power on the workload (est.)   none                 91.91 mW, 81.53 mW in SRAMs
+Worst slew and capacitance, SS       320 ps, 23.04 fF     272 ps, 11.99 fF
+Die area                             <= 23,500 um2        23,498 um2
+Ports and pin order, release 1.1     unchanged            0 changes
+Strip and list rate                  >= 0.99 a cycle      1.00 and 1.00
+Coverage, lines and branches         >= 90%               100%, 100%
+Mutants caught                       85%, 70%             29 of 30, 20 of 20
+DRC, judged markers                  none                 0 in 50 of 247 windows
+Equivalence with synthesis           proved               10,283 of 10,283 registers
+RTL check                            matches              1 of 32,992 points on random
+                                                          cycles, 0 differences
+Faults of release 1.1                each caught          4 of 4
+===================================  ===================  =============================
+
+The drop is lower than the plan's estimate of 2.5% on VDD and higher than its
+2.05% on VSS. Both worst nodes lie on SRAMs of column C2, not in the logic
+that the plan expected to set the drop. The release run on the same layout is
+sign-off run 25 (section 4 of ``runs/015_release_1_3.rst``).
+
+
+==================
+5  Integration
+==================
+
+5.1  Outline and pins
+---------------------
+
+The derivative's die is 187.164 x 125.550 um (23,498.4 um2) with a core of
+182.844 x 121.230 um, 2.16 um inside it. The pins keep release 1.1's edges,
+layers and order, so the top routes its buses as it does to release 1.1, but
+they stand at new positions along the shorter edges. The table gives each
+edge's stretch, measured from the die's south-west corner on layout run 12.
+
+=====  ======  ============  ===================  ===================================
+Edge   Pins    Layers        Stretch (um)         Ports
+=====  ======  ============  ===================  ===================================
+west   66      33 M4, 33 M6  y 38.03 to 87.50     ``tile_cmd_*``
+east   418     209 M4,       y 2.12 to 123.41     ``tri_*``
+               209 M6
+north  204     103 M5,       x 18.64 to 141.80    135 read-channel pins (``axi_r*``)
+               101 M7        x 144.59 to 184.86   69 address-channel pins
+                                                  (``axi_ar*``)
+south  96      50 M5, 46 M7  x 2.41 to 65.10      ``reg_*``
+                             x 66.68 to 90.40     ``clk_reg``, ``rst_reg_n``,
+                                                  ``scan_en``, ``scan_in*``
+                             x 93.56              ``clk``
+                             x 97.02 to 120.20    ``rst_n``, ``scan_out*``
+=====  ======  ============  ===================  ===================================
+
+The block routes signals on M1 to M7. M8 and M9 inside the outline carry its
+power mesh, so the top routes no signal over the block on those layers.
+
+5.2  Supply pins
+----------------
+
+The supply pins are the grid's M9 straps, 1.6 um wide and 121.25 um long
+(y 2.15 to 123.40), nine for each rail at a 21.6 um pitch. The top connects
+its grid to them.
+
+=====  ==================================================================
+Rail   Strap centres, x (um)
+=====  ==================================================================
+VDD    7.36, 28.96, 50.56, 72.16, 93.76, 115.36, 136.96, 158.56, 180.16
+VSS    4.16, 25.76, 47.36, 68.96, 90.56, 112.16, 133.76, 155.36, 176.96
+=====  ==================================================================
+
+5.3  Clocks, budgets and resets
+-------------------------------
+
+The clocks, the port budgets and the reset bounds are release 1.1's (section
+1), and so are the register port, the AXI master and the test pins, which the
+integration notes of release 1.1 describe. The clock figures at the port
+registers and the static drop are given in section 4.2.
+
+
+=====================
+6  Hand-off views
+=====================
+
+``make compact-views`` writes the derivative's views into
+``build/compact/handoff`` from its routed database: the GDS, the LEF abstract,
+Liberty and SPEF at SS, TT and FF (one session a corner, from the functional
+SDC without the ports' driving cell), the netlist, and the SDC of both modes
+(``compact/func.sdc`` and ``compact/shift.sdc``). As for release 1.1 and the
+1.0 GHz grade, the timing model leaves out every exception with ``-to`` or
+``-through``, so the reset bounds stand in the SDC, and the Liberty views keep
+the paths from the resets to the gated outputs as combinational arcs.
+
+
+======================================
+7  Threshold voltage by stage
+======================================
+
+Synthesis of the 1.0 GHz grade gives 11% SLVT cells, and its routed block
+2.65%. ``make vt-stages`` counts the cells of each threshold at every stage of
+a layout (``flow/vt_by_stage.py``), and the table gives the counts.
+
+======================  ===============================  ===============================
+Stage                   1.0 GHz grade, run 10            Derivative, run 12
+                        (RVT / LVT / SLVT, SLVT share)   (RVT / LVT, no SLVT)
+======================  ===============================  ===============================
+synthesis, floorplan    28,865 / 9,216 / 4,627, 10.8%    38,515 / 4,288
+global placement        33,798 / 7,443 / 3,810, 8.5%     38,189 / 7,087
+detailed placement      34,355 / 7,642 / 4,582, 9.8%     38,735 / 8,064
+placement repair        37,471 / 5,741 / 2,995, 6.5%     42,146 / 4,668
+tree and its repair     42,542 / 6,435 / 2,995, 5.8%     47,215 / 5,333
+global route, repaired  46,893 / 5,007 / 1,413, 2.7%     48,399 / 5,352
+routed, final           46,898 / 5,007 / 1,413, 2.65%    48,400 / 5,352
+======================  ===============================  ===============================
+
+The SLVT cells of the grade were not removed but swapped to slower
+thresholds, at three steps that re-size the whole design: the timing-driven
+global placement (960 to RVT and 1,597 to LVT), the setup repair after
+placement (943 to RVT and 1,175 to LVT, with 801 of the port buffers that
+detailed placement had made SLVT delay cells), and the setup repair at global
+route (558 to RVT and 1,107 to LVT). At placement 40 endpoints and at global
+route two were under their repair margins, and the repair then sizes every
+cell for slack and area, also on paths that met, which swaps thresholds down
+wherever the slack allows. About 10,600 cells were also added on the way,
+nearly all RVT, most of them hold repairs after the tree, which would have
+taken the share to 8.7% alone. Of the 4,627 SLVT cells of synthesis, 749 are
+SLVT at the end. The derivative offers synthesis and repair only RVT and LVT,
+as release 1.1 does, so it has no SLVT at any stage, and the same repairs
+trade LVT for RVT.
+
+
+=================
+8  Open items
+=================
+
+The table lists what stands beside the derivative's sign-off.
+
+==================================  ==================================================
+Item                                Reason
+==================================  ==================================================
+Starting utilization                62.6%, not requirement 8's 53%, since the die of
+                                    at most 23,500 um2 cannot hold a core at 53%
+                                    (finding 22 of the design review).
+Bounds at the gates' reset inputs   ``reg_ack``'s bound and every bound in ``shift``
+                                    end at the gate, as in release 1.1.
+Hold and power on SRAM views        The SRAMs' views are typical only, so the paths
+                                    into them, the power and the drop are estimates.
+RTL, testbench and reset caveats    as for release 1.1 (README, section 5).
+==================================  ==================================================

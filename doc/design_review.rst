@@ -323,7 +323,7 @@ The plan was corrected for each.
      - The plan quotes 2.5% and 2.05% (est.), and sign-off's IR check runs on
        the routed block.
      - plan, section 3.6
-     - sign-off run 19, ``ir``
+     - sign-off runs 19 and 24, ``ir``
    * - 25
      - The cluster stands 0.3 um below the core's north edge, so 1.7 um of the
        top row's 2 um halo lies beyond the core, and the stack with that space
@@ -367,7 +367,7 @@ The plan was corrected for each.
      - The plan names 10 ps as the derivative's own design target, as the
        1.0 GHz grade's was, beside the limits.
      - plan, section 1
-     - sign-off run 19, ``slack``
+     - sign-off runs 19 and 24, ``slack``
    * - 30
      - End caps follow row pieces, and the pieces beside the macros do not
        shrink with the die, so the taps were expected at 127 to 135 um2

@@ -173,7 +173,12 @@ SLVT offered as well.
 
 Delay mapping with SLVT offered gains about 100 to 200 ps over release 1.1's
 settings by the estimate, for under 1% of area. SLVT is used where the mapping
-needs it, and the repairs take it only for a path that misses.
+needs it. The plan expected the repairs to take it only for a path that
+misses, but the setup repairs at placement and at global route re-size the
+whole design once any endpoint misses its margin, and they swapped most SLVT
+cells to LVT and RVT: the routed grade keeps 1,413 SLVT cells (2.65%) of the
+4,627 of synthesis (10.8%). The counts by stage and their cause are given in
+the Gardiner-PA Compact Derivative document, section 7.
 
 3.2  Threshold mix
 ------------------
@@ -201,7 +206,9 @@ the same structure, and a shorter clock does not change it.
 The macros stay where release 1.1 has them. No negative path starts at an SRAM,
 the 48 SRAM-input endpoints miss by at most 97 ps and shorten with the logic,
 and the read data pins on the north edge are placed from the macros' positions,
-so moving a macro would move pins that the GPU top holds.
+so moving a macro would move pins that the GPU top holds. The floorplan check
+holds every macro's place and orientation, and every edge's pins and their
+order, to release 1.1's routed DEF (``make check-floorplan-grade``).
 
 3.5  Spares
 -----------

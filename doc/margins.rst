@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. margins.rst : final margins of the frozen block, the releases and both grades
+.. margins.rst : final margins of every released layout
 .. ----------------------------------------------------------------------------
 
 ###########################
@@ -9,14 +9,20 @@ Gardiner-PA Final Margins
 This note gives the margins of ``gardiner_pa`` as it is handed over, for the
 frozen design, for release 1.0 (the negative-delta ECO), for release 1.1 (the
 reset gates, on release 1.0), all three at 850 MHz, and for the 1.0 GHz grade
-of release 1.2 (release 1.1's function laid out again for a 1.0 ns clock).
+of release 1.2 (release 1.1's function laid out again for a 1.0 ns clock), and
+for the compact derivative of release 1.3 (release 1.1's function at 850 MHz in
+a die of 23,498 um2).
 The three 850 MHz columns come from the clean ``make signoff`` of release 1.1
 (``runs/011_release.rst``): sign-off run 8 on layout run 7 (frozen), run 9 on
 layout run 8 (release 1.0) and run 10 on layout run 9 (release 1.1), unless a
 row names another run; the clean ``make signoff`` of release 1.2 rebuilt the
 same layouts, and its sign-off runs 13 to 15 recorded the same figures. The
 1.0 GHz column comes from sign-off run 16 of that clean build, on layout run 10
-(``runs/012_grade_1g.rst``, ``runs/013_release_1_2.rst``). The SRAM macros have typical-only timing and
+(``runs/012_grade_1g.rst``, ``runs/013_release_1_2.rst``). The clean ``make
+signoff`` of release 1.3 rebuilt all five layouts, and its sign-off runs 20 to
+23 read the figures of the first four columns again. The compact column comes
+from its sign-off run 24, on layout run 12 (``runs/015_release_1_3.rst``). The
+SRAM macros have typical-only timing and
 power models, so every path that touches an SRAM, the power and the static
 drop are estimates. Rows marked (est.) rest on those models.
 
@@ -27,26 +33,27 @@ drop are estimates. Rows marked (est.) rest on those models.
 
 Slack is given in ps at the slow (SS), typical (TT) and fast (FF) corners with
 extracted parasitics and 5% OCV, for the functional (func) and the scan shift
-(shift) modes. The limit of every row is 0, and the 1.0 GHz grade also keeps
-10 ps of hold at FF. The table gives the worst slack of each check.
+(shift) modes. The limit of every row is 0, and the 1.0 GHz grade and the
+compact derivative also keep 10 ps of hold at FF. The table gives the worst
+slack of each check.
 
-==============================  =====  ======  ==========  ===========  ===========  ===========
-Check                           Mode   Corner  Frozen      Release 1.0  Release 1.1  1.0 GHz
-==============================  =====  ======  ==========  ===========  ===========  ===========
-Setup, register to register     func   SS      +94.8       +25.9        +25.9        +64.0
-Setup                           func   TT      +288.1      +288.1       +288.3       +229.1
-Setup                           func   FF      +363.5      +363.5       +362.3       +286.8
-Hold                            func   SS      +21.2       +21.2        +21.0        +46.2
-Hold                            func   TT      +12.7       +12.7        +12.4        +28.5
-Hold                            func   FF      +5.1        +5.1         +4.9         +14.1 (est.)
-Setup                           shift  SS      +305.6      +305.6       +306.0       +298.4
-Hold                            shift  FF      +5.1        +5.1         +4.9         +14.1 (est.)
-Output setup (port budget)      func   SS      +150.4      +150.4       +153.7       +117.0
-Output hold (port budget)       func   FF      +59.9       +59.9        +58.6        +53.3
-Reset to gated outputs (bound)  func   SS      none        none         +240.0       +165.5
-SRAM minimum period (est.)      func   SS      +1019.0     +1019.0      +1019.0      +843.0
-Pulse width                     func   SS      +503.6      +503.6       +503.6       +430.0
-==============================  =====  ======  ==========  ===========  ===========  ===========
+==============================  =====  ======  ==========  ===========  ===========  ============  ===========
+Check                           Mode   Corner  Frozen      Release 1.0  Release 1.1  1.0 GHz       Compact
+==============================  =====  ======  ==========  ===========  ===========  ============  ===========
+Setup, register to register     func   SS      +94.8       +25.9        +25.9        +64.0         +88.5
+Setup                           func   TT      +288.1      +288.1       +288.3       +229.1        +331.1
+Setup                           func   FF      +363.5      +363.5       +362.3       +286.8        +399.7
+Hold                            func   SS      +21.2       +21.2        +21.0        +46.2         +42.0
+Hold                            func   TT      +12.7       +12.7        +12.4        +28.5         +25.8
+Hold                            func   FF      +5.1        +5.1         +4.9         +14.1 (est.)  +15.3
+Setup                           shift  SS      +305.6      +305.6       +306.0       +298.4        +446.3
+Hold                            shift  FF      +5.1        +5.1         +4.9         +14.1 (est.)  +15.3
+Output setup (port budget)      func   SS      +150.4      +150.4       +153.7       +117.0        +151.2
+Output hold (port budget)       func   FF      +59.9       +59.9        +58.6        +53.3         +55.4
+Reset to gated outputs (bound)  func   SS      none        none         +240.0       +165.5        +249.2
+SRAM minimum period (est.)      func   SS      +1019.0     +1019.0      +1019.0      +843.0        +1019.0
+Pulse width                     func   SS      +503.6      +503.6       +503.6       +430.0        +500.0
+==============================  =====  ======  ==========  ===========  ===========  ============  ===========
 
 The worst setup path of the frozen block runs from the lookup's slot state to
 the queue's write pointer, and that of both releases through the lane-3 carry
@@ -80,7 +87,9 @@ Output              Release 1.0      Release 1.1      Reset to the output
 
 In the 1.0 GHz grade the bounds are 600 ps for ``tile_cmd_ready``, 650 ps for
 ``tri_valid`` and 500 ps for the AXI outputs, counted as above. Sign-off reads
-+298.4, +246.6, +165.5 and +171.9 ps on them at SS.
++298.4, +246.6, +165.5 and +171.9 ps on them at SS. The compact derivative keeps
+release 1.1's bounds, and sign-off reads +345.9, +342.0, +291.2 and +249.2 ps on
+them at SS.
 
 
 ===============
@@ -90,20 +99,21 @@ In the 1.0 GHz grade the bounds are 600 ps for ``tile_cmd_ready``, 650 ps for
 The block's ``clk`` tree must reach every flop and SRAM clock pin within 350 ps
 with at most 80 ps of skew. The table gives the sign-off figures at SS and the
 project's own check (``make check-clock``, ``make check-eco-clock``, ``make
-check-reset-eco-clock`` and ``make grade-checks``) on the extracted routes at SS.
+check-reset-eco-clock``, ``make grade-checks`` and ``make compact-checks``) on
+the extracted routes at SS.
 
-================================  =============  ==============  ==============  ==============  ==============
-Figure                            Limit          Frozen          Release 1.0     Release 1.1     1.0 GHz
-================================  =============  ==============  ==============  ==============  ==============
-Insertion, own check              <= 350 ps      274 to 308 ps   274 to 308 ps   274 to 308 ps   259 to 293 ps
-Skew, own check                   <= 80 ps       33.1 ps         33.1 ps         33.1 ps         33.4 ps
-Mean arrival, sign-off            <= 350 ps      263 ps          263 ps          263 ps          252 ps
-Skew, sign-off                    <= 80 ps       33 ps           33 ps           33 ps           33 ps
-Skew at port registers, clk       <= 58.8 ps,    20.2 ps         20.2 ps         20.2 ps         20.2 ps
+================================  =============  ==============  ==============  ==============  ==============  ==============
+Figure                            Limit          Frozen          Release 1.0     Release 1.1     1.0 GHz         Compact
+================================  =============  ==============  ==============  ==============  ==============  ==============
+Insertion, own check              <= 350 ps      274 to 308 ps   274 to 308 ps   274 to 308 ps   259 to 293 ps   257 to 292 ps
+Skew, own check                   <= 80 ps       33.1 ps         33.1 ps         33.1 ps         33.4 ps         35.0 ps
+Mean arrival, sign-off            <= 350 ps      263 ps          263 ps          263 ps          252 ps          246 ps
+Skew, sign-off                    <= 80 ps       33 ps           33 ps           33 ps           33 ps           34 ps
+Skew at port registers, clk       <= 58.8 ps,    20.2 ps         20.2 ps         20.2 ps         20.2 ps         17.6 ps
                                   50 ps at
                                   1.0 GHz
-Clock slew at the sinks, TT       <= 60 ps       29.9 ps         29.9 ps         30.0 ps         32.3 ps
-================================  =============  ==============  ==============  ==============  ==============
+Clock slew at the sinks, TT       <= 60 ps       29.9 ps         29.9 ps         30.0 ps         32.3 ps         32.2 ps
+================================  =============  ==============  ==============  ==============  ==============  ==============
 
 
 ======================
@@ -114,19 +124,20 @@ Power and drop are taken at TT on the sustained workload, with every SRAM at
 the power its Liberty states plus 1.5 mW, or 1.77 mW in the 1.0 GHz grade. The
 static drop limit is 3% of 0.70 V on each rail, from the block's M9 pins.
 
-================================  ==================  ==================  ==================  ==================
-Figure                            Frozen              Release 1.0         Release 1.1         1.0 GHz
-================================  ==================  ==================  ==================  ==================
-Block power (est.)                92.04 mW            92.04 mW            92.04 mW            107.89 mW
-SRAM power (est.)                 81.5 mW             81.5 mW             81.5 mW             95.5 mW
-Static drop, VDD (est.)           1.950% (13.7 mV)    1.950% (13.7 mV)    1.950% (13.7 mV)    2.284% (16.0 mV)
-Static drop, VSS (est.)           1.580% (11.1 mV)    1.580% (11.1 mV)    1.580% (11.1 mV)    1.844% (12.9 mV)
-================================  ==================  ==================  ==================  ==================
+================================  ==================  ==================  ==================  ==================  ==================
+Figure                            Frozen              Release 1.0         Release 1.1         1.0 GHz             Compact
+================================  ==================  ==================  ==================  ==================  ==================
+Block power (est.)                92.04 mW            92.04 mW            92.04 mW            107.89 mW           91.91 mW
+SRAM power (est.)                 81.5 mW             81.5 mW             81.5 mW             95.5 mW             81.5 mW
+Static drop, VDD (est.)           1.950% (13.7 mV)    1.950% (13.7 mV)    1.950% (13.7 mV)    2.284% (16.0 mV)    2.315% (16.2 mV)
+Static drop, VSS (est.)           1.580% (11.1 mV)    1.580% (11.1 mV)    1.580% (11.1 mV)    1.844% (12.9 mV)    2.192% (15.3 mV)
+================================  ==================  ==================  ==================  ==================  ==================
 
 The worst VDD node lies at bank 5's lower macro and the worst VSS node at bank
-2's lower macro in all four layouts. A 10% rise of block power would keep both
-rails of the 850 MHz layouts under 2.2%, and those of the 1.0 GHz grade under
-2.6%.
+2's lower macro in the first four layouts, and at bank 2's and bank 3's upper
+macros in the compact derivative. A 10% rise of block power would keep both
+rails of the 850 MHz layouts under 2.2%, and those of the 1.0 GHz grade and the
+compact derivative under 2.6%.
 
 
 ========================================
@@ -136,22 +147,24 @@ rails of the 850 MHz layouts under 2.2%, and those of the 1.0 GHz grade under
 Slew and capacitance are held to Liberty's limits (0.32 ns, 23.04 fF at the
 worst pins) in both modes at every corner. The table gives the worst pin.
 
-================================  ==================  ==================  ==================  ==================
-Figure                            Frozen              Release 1.0         Release 1.1         1.0 GHz
-================================  ==================  ==================  ==================  ==================
-Worst slew, SS                    222 ps              222 ps              222 ps              295 ps
-Worst capacitance, SS             7.14 fF             7.14 fF             7.14 fF             12.87 fF
-Router markers                    0                   0                   0                   0
-DRC, judged markers               0                   0                   0                   0
-LVS                               pass                pass                pass                pass
-================================  ==================  ==================  ==================  ==================
+================================  ==================  ==================  ==================  ==================  ==================
+Figure                            Frozen              Release 1.0         Release 1.1         1.0 GHz             Compact
+================================  ==================  ==================  ==================  ==================  ==================
+Worst slew, SS                    222 ps              222 ps              222 ps              295 ps              272 ps
+Worst capacitance, SS             7.14 fF             7.14 fF             7.14 fF             12.87 fF            11.99 fF
+Router markers                    0                   0                   0                   0                   0
+DRC, judged markers               0                   0                   0                   0                   0
+LVS                               pass                pass                pass                pass                pass
+================================  ==================  ==================  ==================  ==================  ==================
 
 The 1.0 GHz grade's worst slew and capacitance lie on a hold buffer
-(``hold13027``) that drives 12.87 fF, within the limits of 320 ps and 23.04 fF.
+(``hold13027``) that drives 12.87 fF, within the limits of 320 ps and 23.04 fF,
+and so do the compact derivative's (``hold7305`` and ``hold7270``).
 
 Sign-off ran the kit's DRC deck on 59 of the die's 294 windows. It did not
 judge 28,152 markers on the frozen block and 28,158 on each release, of 14
 rules that stock blocks also break, and 28,324 of 15 such rules on the 1.0 GHz
-grade. Its LVS
+grade. On the compact derivative's smaller die it ran on 50 of 247 windows and
+did not judge 24,853 markers of 15 such rules. Its LVS
 traces the GDS's metal and vias to the cells' pins without device extraction,
 since the kit has no LVS deck. The SRAMs are black boxes to both.

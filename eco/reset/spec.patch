@@ -70,7 +70,7 @@
  
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -21,6 +21,12 @@
+@@ -21,6 +21,20 @@
  the SRAMs' typical-only models and are estimates. The final margins are listed
  in the Gardiner-PA Final Margins note (``doc/margins.rst``).
  
@@ -80,10 +80,48 @@
 +each. The grade's figures are measured on its own routed database (layout run
 +10, ``runs/013_release_1_2.rst``).
 +
++The compact derivative of release 1.3 (the Gardiner-PA Compact Derivative
++document) has release 1.1's function, clocks, port budgets and reset bounds in
++a smaller die, with the pins on release 1.1's edges and in its order along each
++edge, so that the derivative's top routes its buses the same way to new pin
++positions. Section 1 gives its outline, pins and supply pins, and the tables
++give a column for it. Its figures are measured on its own routed database
++(layout run 12, ``runs/015_release_1_3.rst``).
++
  
  =====================
  1  Outline and pins
-@@ -57,20 +63,23 @@
+@@ -46,6 +60,29 @@
+                              ``scan_*``
+ =====  ======  ============  ==================================================
+ 
++The compact derivative's die is 187.164 x 125.550 um (23,498.4 um2), with a
++core of 182.844 x 121.230 um 2.16 um inside it. Each edge holds the same pins
++on the same layers as above, in the same order, over the stretches below,
++measured from the die's south-west corner.
++
++=====  ===================  =============================================
++Edge   Stretch (um)         Ports
++=====  ===================  =============================================
++west   y 38.03 to 87.50     ``tile_cmd_*``
++east   y 2.12 to 123.41     ``tri_*``
++north  x 18.64 to 141.80    ``axi_r*``, the read channel (135 pins)
++       x 144.59 to 184.86   ``axi_ar*``, the address channel (69 pins)
++south  x 2.41 to 65.10      ``reg_*``
++       x 66.68 to 90.40     ``clk_reg``, ``rst_reg_n``, ``scan_en``,
++                            ``scan_in*``
++       x 93.56              ``clk``
++       x 97.02 to 120.20    ``rst_n``, ``scan_out*``
++=====  ===================  =============================================
++
++Its supply pins are nine M9 straps for each rail, 1.6 um wide, from y 2.15 to
++123.40 um, at a 21.6 um pitch: VDD centred at x 7.36 um and every 21.6 um up to
++180.16 um, VSS at x 4.16 um and up to 176.96 um.
++
+ The edges hold for the block placed in R0. The block routes signals on M1 to M7,
+ and M8 and M9 inside the outline carry its power mesh, so the top routes no
+ signal over the block.
+@@ -57,20 +94,26 @@
  
  The block takes two clocks, listed below.
  
@@ -94,14 +132,14 @@
 -                                         port
 -clk_reg    100 MHz (10 ns)               register port, asynchronous to clk
 -=========  ============================  ====================================
-+=========  ====================  ====================  ==========================
-+Clock      850 MHz grade         1.0 GHz grade         Notes
-+=========  ====================  ====================  ==========================
-+clk        850 MHz (1.176 ns)    1.0 GHz (1.000 ns)    core, all ports except the
-+                                                       register port
-+clk_reg    100 MHz (10 ns)       100 MHz (10 ns)       register port,
-+                                                       asynchronous to clk
-+=========  ====================  ====================  ==========================
++=========  ====================  ====================  ====================  ==========================
++Clock      850 MHz grade         1.0 GHz grade         Compact derivative    Notes
++=========  ====================  ====================  ====================  ==========================
++clk        850 MHz (1.176 ns)    1.0 GHz (1.000 ns)    850 MHz (1.176 ns)    core, all ports except the
++                                                                             register port
++clk_reg    100 MHz (10 ns)       100 MHz (10 ns)       100 MHz (10 ns)       register port,
++                                                                             asynchronous to clk
++=========  ====================  ====================  ====================  ==========================
  
  The block's clock tree has an insertion delay of at most 350 ps from the ``clk``
  pin to every flop and macro clock pin, with at most 80 ps skew. At the slow
@@ -111,11 +149,14 @@
 -196 ps at TT and 159 ps at FF at the port registers. The GPU balances each copy
 +196 ps at TT and 159 ps at FF at the port registers. The 1.0 GHz grade's tree
 +measures 259 to 293 ps (mean 274 ps) to its 10,234 flops and 22 SRAM clock
-+pins with 33 ps of skew (``make grade-checks``). The GPU balances each copy
++pins with 33 ps of skew (``make grade-checks``), and the compact derivative's
++measures 257 to 292 ps (mean 271 ps) to its 10,234 flops and 22 SRAM clock
++pins with 35 ps of skew (``make compact-checks``), with a mean arrival of
++246 ps at SS, 182 ps at TT and 147 ps at FF at the port registers in sign-off. The GPU balances each copy
  against the tile scheduler's and triangle setup's trees at these figures. The
  requester on the register port must run on the same ``clk_reg`` that
  the block receives, or on a phase of it if the GPU derives it by division. In
-@@ -98,43 +107,31 @@
+@@ -98,43 +141,32 @@
  ``reg_req`` low during that reset. A core reset alone leaves the register port
  working, and an access that arrives during it is performed once after it ends.
  
@@ -165,7 +206,8 @@
 +``rst_n`` to the four pins by one period less each port budget (600, 650, 500
 +and 500 ps), so its neighbours too see the outputs low from their second edge.
 +Its Liberty views hold these paths as combinational arcs from the resets, and
-+the bounds are in its SDC.
++the bounds are in its SDC. The compact derivative has the same gates with
++release 1.1's bounds (706, 764, 588 and 588 ps), in its own SDC.
  
  A pulse of ``rst_n`` shorter than one ``clk`` period can fall between two edges
  and never reach the block's core, while it still resets the fabric's port. The
@@ -180,7 +222,7 @@
  
  
  ==================
-@@ -145,15 +142,15 @@
+@@ -145,15 +177,15 @@
  arrival at the block's port registers. The block meets them with its side of each
  path.
  
@@ -193,19 +235,19 @@
 -register port       ``reg_*``                       4.5 ns       clk_reg
 -test                ``scan_*``, in scan shift       5 ns         both
 -==================  ==============================  ===========  ========
-+==================  ==============================  =========  =========  ========
-+Interface           Ports                           850 MHz    1.0 GHz    Clock
-+==================  ==============================  =========  =========  ========
-+tile command        ``tile_cmd_*``, in and out      470 ps     400 ps     clk
-+triangle output     ``tri_*``                       412 ps     350 ps     clk
-+AXI read            ``axi_*``                       588 ps     500 ps     clk
-+register port       ``reg_*``                       4.5 ns     4.5 ns     clk_reg
-+test                ``scan_*``, in scan shift       5 ns       5 ns       both
-+==================  ==============================  =========  =========  ========
++==================  ==============================  =========  =========  =========  ========
++Interface           Ports                           850 MHz    1.0 GHz    Compact    Clock
++==================  ==============================  =========  =========  =========  ========
++tile command        ``tile_cmd_*``, in and out      470 ps     400 ps     470 ps     clk
++triangle output     ``tri_*``                       412 ps     350 ps     412 ps     clk
++AXI read            ``axi_*``                       588 ps     500 ps     588 ps     clk
++register port       ``reg_*``                       4.5 ns     4.5 ns     4.5 ns     clk_reg
++test                ``scan_*``, in scan shift       5 ns       5 ns       5 ns       both
++==================  ==============================  =========  =========  =========  ========
  
  Every input enters a flop through at most a buffer, and every output leaves a
  flop. Only ``tri_ready`` and ``axi_arready`` drive logic inside the block in the
-@@ -195,20 +192,26 @@
+@@ -195,20 +227,27 @@
  its M9 pins to the cells and macros, with each SRAM taken at 1.5 mW. The drop of
  the top's grid up to those pins adds to the block's, so the top must keep its own
  drop within the part of the chip's supply budget left beyond the block's share.
@@ -224,29 +266,30 @@
 -The block therefore uses about two thirds of its 3% share on VDD and about half
 -on VSS.
 +The table gives the measured figures of release 1.1's power and drop checks at
-+TT on the sustained workload, which the reset gates left as in release 1.0, and
-+those of the 1.0 GHz grade, whose SRAMs are taken at 1.77 mW each.
++TT on the sustained workload, which the reset gates left as in release 1.0,
++those of the 1.0 GHz grade, whose SRAMs are taken at 1.77 mW each, and those of
++the compact derivative.
 +
-+=====================  ===============================  ===============================
-+Figure                 850 MHz (estimate)               1.0 GHz (estimate)
-+=====================  ===============================  ===============================
-+Block power            92.04 mW, of which 81.5 mW in    107.89 mW, of which 95.5 mW in
-+                       the 19 SRAMs                     the 19 SRAMs
-+Current per rail       131.5 mA on VDD and on VSS at    154.1 mA on VDD and on VSS at
-+                       0.70 V                           0.70 V
-+Static drop, VDD       1.950% (13.7 mV), at bank 5's    2.284% (16.0 mV), at bank 5's
-+                       lower macro                      lower macro
-+Static drop, VSS       1.580% (11.1 mV), at bank 2's    1.844% (12.9 mV), at bank 2's
-+                       lower macro                      lower macro
-+=====================  ===============================  ===============================
++=====================  ========================  ========================  ========================
++Figure                 850 MHz (estimate)        1.0 GHz (estimate)        Compact (estimate)
++=====================  ========================  ========================  ========================
++Block power            92.04 mW, of which        107.89 mW, of which       91.91 mW, of which
++                       81.5 mW in the 19 SRAMs   95.5 mW in the 19 SRAMs   81.5 mW in the 19 SRAMs
++Current per rail       131.5 mA on VDD and on    154.1 mA on VDD and on    131.3 mA on VDD and on
++                       VSS at 0.70 V             VSS at 0.70 V             VSS at 0.70 V
++Static drop, VDD       1.950% (13.7 mV), at      2.284% (16.0 mV), at      2.32% (16.2 mV), at
++                       bank 5's lower macro      bank 5's lower macro      bank 2's upper macro
++Static drop, VSS       1.580% (11.1 mV), at      1.844% (12.9 mV), at      2.19% (15.3 mV), at
++                       bank 2's lower macro      bank 2's lower macro      bank 3's upper macro
++=====================  ========================  ========================  ========================
 +
 +The 850 MHz grade therefore uses about two thirds of its 3% share on VDD and
-+about half on VSS, and the 1.0 GHz grade about three quarters and three
-+fifths.
++about half on VSS, the 1.0 GHz grade about three quarters and three fifths,
++and the compact derivative about three quarters on both.
  
  
  ============
-@@ -225,9 +228,10 @@
+@@ -225,9 +264,11 @@
  9  Views handed over
  =====================
  
@@ -255,8 +298,9 @@
 -the following.
 +The block is handed over from the routed database of release 1.1, with both
 +engineering changes applied. ``make views`` writes every view into
-+``build/handoff``, and ``make grade-views`` writes those of the 1.0 GHz grade
-+into ``build/grade/handoff``. The views are the following.
++``build/handoff``, ``make grade-views`` writes those of the 1.0 GHz grade
++into ``build/grade/handoff``, and ``make compact-views`` those of the compact
++derivative into ``build/compact/handoff``. The views are the following.
  
  ==========  ====================================================================
  View        Contents
