@@ -149,11 +149,12 @@ cells over the rows left by halos  53%              59%
 
 The last line is the density that placement and routing see. Release 1.1
 routed at 45% of its rows, so the derivative is about a third denser in the
-logic. The rows fall into four regions, and the table gives each region's
-share of the cells that it is expected to take.
+logic. The rows fall into four regions. The table gives each region's
+contents and the density that it reached after routing in the trial layout of
+section 4.1 (run 11), from which the plan's regions were read.
 
 =====================  ===========  ===========================================  ==========
-Region                 Rows (um2)   Contents                                     Final
+Region                 Rows (um2)   Contents                                     Run 11
 =====================  ===========  ===========================================  ==========
 west, 58 um wide       6,090        decoder, rebuilder, lookup, fetch and AXI    62%
                                     units, ring pair
@@ -349,10 +350,11 @@ over C1 and channel A, 2 beside the queue macro and 1 in the south strip (run
 it, and the queue's grid no longer crowds M6 as it did in release 1.1. The
 crossing takes more edges than release 1.1's 36. The rows north of the
 cluster, over which release 1.1 could route east and west on M4, are gone,
-but which nets moved onto the crossing was not traced. The insertion delay of run 11 reached 319.5 ps at the AXI
-read registers in channel B's north mouth, 11 ps over release 1.1. Run 12,
-which differs only by the kept port nets, placed them so that the tree reads
-292.1 ps, within the plan's expectation.
+but which nets moved onto the crossing was not traced. The insertion delay
+of run 11 reached 319.5 ps at the AXI read registers in channel B's north
+mouth, 11 ps over release 1.1. Run 12, which differs only by the kept port
+nets, placed them so that the tree reads 292.1 ps, within the plan's
+expectation.
 
 The regions of section 3.2 were read on run 11's placement and routed
 database.

@@ -86,7 +86,9 @@ Clock insertion (own)      265.8 to 319.5   257.0 to 292.1
 Skew (own)                 53.7 ps          35.0 ps
 =========================  ===============  ===============
 
-Of run 12's 90 congestion marks, 62 lie over C2 and C3, 25 over C1 and
+By layer, global routing of run 12 leaves no edge over the derated capacity on
+M2, M3, M4, M5 or M7 and 90 on M6 (usage 19%, 31%, 34%, 21%, 22% and 47% of
+the derated resource). Of run 12's 90 congestion marks, 62 lie over C2 and C3, 25 over C1 and
 channel A, 2 beside the queue macro and 1 in the south strip, every one on M6
 and with free tracks. The only change between the runs is on the reset's
 input net, so the difference in routing and in the clock tree comes from the
