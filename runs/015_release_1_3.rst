@@ -103,7 +103,24 @@ The lines below are taken from the reports of the derivative's run 24.
 4  Release run
 ==============
 
-RELEASE_RUN_PENDING
+With the derivative's figures recorded, ``signoff run
+signoff/gardiner_pa_compact.toml --release -j 8`` ran in the same clone from
+21:57 with nothing in ``signoff/pending``, the machine otherwise idle but for
+two DRC runs of the working tree from 22:27 (below). Sign-off run 25 took 54
+minutes and ended as below, its record check comparing 22 figures with the
+rows that run 24 wrote.
+
+.. code-block:: text
+
+   PASS  faults       4 of 4 items passed, 813 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS gardiner_pa_compact: 31 passed; not applicable: antenna,
+   rebuilt, levels
+
+The DRC group alone was run again on the same layout in the working tree with
+the seeds 1 and 2, two more draws of 50 windows each, which may overlap the
+first. Both passed with no judged marker (27,324 and 26,030 markers of stock
+rules not judged).
 
 5  Own checks
 =============
@@ -122,5 +139,6 @@ same layout in the working tree, and so did ``make compact-views``.
 
 The release runs of the frozen block, release 1.0, release 1.1 and the 1.0
 GHz grade were not repeated for release 1.3. Their layouts are those of their
-earlier release runs, and their configurations are unchanged. The DRC deck
+earlier release runs, and their configurations have not changed since release
+1.2. The DRC deck
 judged a sample of windows on each layout, as in every earlier release.
