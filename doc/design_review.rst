@@ -10,6 +10,7 @@ Before design work the plan was reviewed against the requirements. Each finding
 was worked through the plan step by step as a concrete failing case, and only
 faults that such a case could show were kept. Findings 1 to 9 came from the
 first review and findings 10 to 15 from a second review of the corrected plan.
+Sections 3 and 4 hold the reviews of the compact derivative and release 1.4.
 Every finding changed the design or was settled in the specification (the
 Gardiner-PA Specification and the Gardiner-PA Ports and Registers document).
 
@@ -377,3 +378,116 @@ The plan was corrected for each.
        449 rows replace 490 along their whole width.
      - no change
      - layout run 11, ``outline.tcl``
+
+
+=================================
+4  Low-power release findings
+=================================
+
+The plan of the low-power release (the Gardiner-PA Low-Power Release
+document) was given with the requirements alone to a reviewer who had no part
+in it, before the RTL patch was written. The findings came back while the
+first layout (run 13) was being built, and findings 31 to 39 are the faults
+that the reviewer could show with a worked case. Severity is *high* where
+function or a limit would be broken, *medium* where a budget or a check is
+not justified, and *low* where a figure or a statement is wrong without
+effect on the design. The reviewer worked the fill write against three lane
+reads, the first read after each reset, scan shift and capture and the three
+faults of the plan through it and found that they hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 10 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Outcome
+     - Covered by
+   * - 31
+     - The store is empty, the head is free and ``t1_valid`` is high, so the
+       queue writes and reads one word in the same cycle and relies on the
+       macro's write-first behaviour. Release 1.1 clocked ``rclk`` and
+       ``wclk`` from one buffer. With two gates on different tree nets,
+       ``rclk`` can lead ``wclk`` and the head takes a stale triangle.
+     - high
+     - Both queue gates are the same cell at the macro's pins, take their
+       clock from the same tree net and drive equal buffers. The layout holds
+       the two edges within 10 ps at SS. The ring never reads the word being
+       written.
+     - plan, sections 2.1 and 6
+     - ``lp/clock_tree.tcl``, gate report (``make lp-gates``)
+   * - 32
+     - The enable budget of about 1,000 ps assumed the gate's clock 25 to 40
+       ps ahead of its launching registers, but the queue head's registers
+       drive all eight bank gates, and a gate on an early branch sees its
+       clock up to 75 ps ahead. With 5% OCV the budget is about 940 ps.
+     - medium
+     - The budget is restated as 940 ps, and the combinational enable's
+       slack redone on it. The register enables keep about 790 ps.
+     - plan, sections 3.1 and 3.2
+     - gate report, setup of every gate at SS
+   * - 33
+     - The plan said the launching clock arrives after the gate's at every
+       corner, but a register on an early branch can lead a gate on a late
+       one, and no hold budget at FF was given.
+     - medium
+     - The claim is dropped. The gates' enables are repaired like every other
+       endpoint, to 20 ps, and at least 10 ps is kept in sign-off.
+     - plan, section 3.3
+     - gate report, hold of every gate at FF; sign-off ``slack``
+   * - 34
+     - The expected 290 to 330 ps at the macro pins rested on a gate and a
+       leaf buffer delay that the plan did not give, with margins of 20 ps to
+       the insertion limit and 24 ps to the skew limit.
+     - medium
+     - Run 13 measured it. ``ICGx4`` of RVT driving two pins took 113 ps and
+       put the macros at 389 ps. The gate is now ``ICGx2`` of LVT driving a
+       ``BUFx12f`` at the pins, and run 14 put the macros at 302 to 331 ps
+       before routing.
+     - plan, section 6
+     - clock check on every layout, gate report
+   * - 35
+     - With the macros clocked later than in release 1.1, the hold margin at
+       the macros' input pins falls, and no hold-buffer count was planned.
+     - medium
+     - Hold at the macro pins is repaired with every other endpoint to
+       20 ps, and the count of hold buffers is read from the layout.
+     - plan, section 6
+     - sign-off ``slack``, layout runs 13 and 14
+   * - 36
+     - If the queue pointers had no wrap bit, a full store would have equal
+       pointers, the read gate would stay closed, and the head would load a
+       stale entry.
+     - medium
+     - No change. The pointers have seven bits for 64 entries, so they
+       differ whenever the store holds an entry. The plan says so.
+     - plan, section 2.2
+     - ``make lp-enable-check``
+   * - 37
+     - That every gate's enable contains its macro's was shown by argument
+       alone, and the testbench sees a violation only where it reaches an
+       output.
+     - medium
+     - ``lp/enable_check.sv``, bound into every run of the locked testbench,
+       counts every ``clk`` edge at which a macro's enable is high and its
+       gate's is not. It must count none on the release's copy and must
+       count some on the copy with a bank gate that misses the fill write.
+     - plan, section 7
+     - ``make lp-enable-check``, ``make lp-enable-check-bad``
+   * - 38
+     - A mutant that widens a gate's enable changes only power, so no
+       testbench can catch it.
+     - medium
+     - Sign-off replaces mutants that a proof shows to change no output. A
+       survivor of this kind is listed as a weakness of the testbench.
+     - plan, section 5
+     - sign-off ``mutants``
+   * - 39
+     - The clock pins add up to 12.92 mW, not 12.93 mW, the tree figure had no
+       derivation, and the queue gates drive one pin each, not two.
+     - low
+     - The figures and the wording are corrected.
+     - plan, sections 5 and 6
+     - sign-off ``power``

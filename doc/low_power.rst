@@ -1,0 +1,413 @@
+.. ----------------------------------------------------------------------------
+.. low_power.rst : Gardiner-PA low-power release, plan
+.. ----------------------------------------------------------------------------
+
+##############################
+Gardiner-PA Low-Power Release
+##############################
+
+The low-power release (release 1.4, level ``gardiner_pa_lp``) is release 1.1
+of Gardiner-PA with the clocks of its 19 SRAM macros gated by need. It is a
+drop-in replacement for release 1.1 at the GPU top: the function, the ports,
+the cycle-by-cycle behaviour at every port, the outline, the pins and their
+order, the macro positions and orientations and the clocks are release 1.1's.
+Only the macros' clock pins change, from the free-running ``clk`` to one
+integrated clock gate per bank of two macros and per port clock of the
+two-port macros. The block must stay at or below 76 mW on the whole workload
+run, 17% below release 1.1's 92.04 mW.
+
+The RTL change is a patch series on release 1.1's twice-patched copy, and the
+block is synthesized and laid out anew from that copy in release 1.1's die.
+Every figure here is planned unless a run is named with it. The SRAMs have
+typical-corner Liberty and abstract views only, so every power, timing and
+drop figure that rests on them is an estimate.
+
+
+======================
+1  Measured baseline
+======================
+
+1.1  Power of release 1.1
+-------------------------
+
+Sign-off takes power from the whole workload run of the locked testbench, in
+``func`` at TT, and adds 1.5 mW for each SRAM. The following table gives
+release 1.1's figures from sign-off run 22 (``power/instances.tsv`` of that
+run for the macro lines).
+
+=======================================  ===========  ==============================
+Group                                    Power        Note
+=======================================  ===========  ==============================
+macro clock pins, 22 pins                50.38 mW     1.345 pJ an edge, both edges
+macro data pins                          0.21 mW      switching into the macros
+macro leakage, 19 macros                 2.45 mW
+fixed SRAM power, 19 x 1.5 mW            28.50 mW     from the limits
+clock tree                               2.73 mW      sign-off's clock group
+registers                                5.25 mW      sign-off's sequential group
+logic                                    2.53 mW      sign-off's combinational group
+total                                    92.04 mW     4,407 clk cycles, 5,183 ns
+=======================================  ===========  ==============================
+
+Leakage of the standard cells is 0.014 mW at TT (2.46 mW in all, less the
+macros' 2.45 mW). Each macro clock pin costs 2.29 mW at 850 MHz whatever the
+macro's enable, so the clock pins are 55% of the block's power.
+
+1.2  Enable shares
+------------------
+
+The shares below come from the locked workload run on release 1.1's RTL with
+``lp/enable_monitor.sv`` bound into the testbench (``make lp-shares``). A
+cycle counts when the macro's own enable is high at the rising edge of
+``clk``. The run has 4,407 cycles from the start of simulation to its end,
+the same window in which sign-off takes power.
+
+==============================  ==========  ==========  ==========  ===========
+Macro clock                     Reads       Writes      Enabled     Share
+==============================  ==========  ==========  ==========  ===========
+bank 0 (two macros)             843         64          907         20.6%
+bank 1                          771         64          835         18.9%
+bank 2                          807         64          871         19.8%
+bank 3                          803         64          867         19.7%
+bank 4                          773         64          837         19.0%
+bank 5                          746         64          810         18.4%
+bank 6                          737         64          801         18.2%
+bank 7                          745         64          809         18.4%
+ring, write clock (two macros)  \-          466         466         10.6%
+ring, read clock (two macros)   466         \-          466         10.6%
+queue, write clock              \-          3,017       3,017       68.5%
+queue, read clock               3,017       \-          3,017       68.5%
+==============================  ==========  ==========  ==========  ===========
+
+A fill write and a lane read never fall in the same cycle of one bank,
+because a lane whose bank is being filled waits (section 4.3). The bank
+reads are spread evenly, since a block's 16 vertices take the eight banks in
+turn. The queue is written for nearly every triangle, because its head
+register is free for only a few cycles of a strip.
+
+
+==========
+2  Gating
+==========
+
+2.1  Gates
+----------
+
+Each gate is a ``clock_gate`` wrapper, with ``scan_en`` on its test enable as
+every other gate of the RTL has it. The two macros of a bank hold the two
+halves of one vertex and are always enabled together, so they share one
+gate. The two ring macros hold the two halves of one 128-bit beat and share
+their gates in the same way. The following table lists the twelve gates.
+
+======================================  ===================  =====================================
+Gate                                    Clocks               Enable
+======================================  ===================  =====================================
+``u_banks.g_bank[k].u_clock_gate``      bank k, ``clk`` of   fill write to bank k, or any lane
+                                        both macros          still needed by the head whose bank
+                                                             is k
+``u_fetch.u_ring_write_gate``           ``wclk`` of both     stream beat arriving (the ring's
+                                        ring macros          write enable)
+``u_fetch.u_ring_read_gate``            ``rclk`` of both     ring read issued (the ring's read
+                                        ring macros          enable)
+``u_queue.u_store_write_gate``          ``wclk`` of the      triangle waiting in the lookup's
+                                        queue macro          last stage
+``u_queue.u_store_read_gate``           ``rclk`` of the      queue not empty, or triangle waiting
+                                        queue macro          in the lookup's last stage
+======================================  ===================  =====================================
+
+Every gate's enable is high in each cycle in which its macro's own enable is
+high, and the macro's enable pins are driven as in release 1.1. When a gate
+is closed, the macro's enable is low, and the edge that the gate removes
+would have left the macro's contents and outputs as they were. The macros
+therefore hold the same data and show the same outputs in every cycle, and
+nothing changes at the ports, in any cycle. A bench run cannot show this for
+every cycle, so ``lp/enable_check.sv`` checks it at every ``clk`` edge of
+every run of the locked testbench (section 7).
+
+The queue reads the word written in the same cycle when its head is free and
+its store is empty, and relies on the macro's write-first behaviour, which
+assumes that ``rclk`` and ``wclk`` are one clock. Release 1.1 drove both from
+one buffer. The two queue gates are the same cell, stand side by side at the
+macro's clock pins, take their clock from the same tree net and drive the
+two pins through equal buffers, so the two edges differ only by those cells'
+own difference. The layout holds them within 10 ps of each other at SS, and
+the gate report gives the figure. The ring never reads the word being
+written, because a read is issued only for a beat counted as arrived in an
+earlier cycle.
+
+2.2  Where the enables come from
+--------------------------------
+
+The enables of the ring's gates are the ring's own enables. Both come from
+registers through one comparator (the beat valid, read ID and acknowledge
+registers of the AXI unit for the write, the decoder's fetch counters for the
+read), so they are used as they are.
+
+The enables of the bank and queue gates are taken from registers alone,
+without the lane arbitration that the macros' own enables pass through
+(section 3). They are a superset of the macros' enables, as follows.
+
+- A bank's macro enable is a fill write to that bank, or a lane issued to it.
+  A lane is issued only when the head still needs it (``head_needed``), so
+  the gate opens for every needed lane whose bank (from ``head_entry``) is
+  the gate's bank, whether or not that lane issues in the cycle. The fill
+  write's valid and bank are registers of the AXI unit and the fill engine.
+- The queue's write enable is an enqueue that does not bypass the store, and
+  an enqueue needs a valid triangle in the lookup's last stage
+  (``t1_valid``), so that register opens the write gate.
+- The queue's read enable needs an entry in the store or one being written,
+  so the read gate opens when the write and read pointers differ or
+  ``t1_valid`` is high. The pointers have seven bits for 64 entries, so they
+  differ whenever the store holds an entry, also when it is full.
+
+The supersets keep the gates open in cycles in which a lane waits for a fill,
+or the lookup's last stage waits. The shares measured with these enables, in
+the run of section 1.2, are the following.
+
+======================  ================  =================  ==========
+Gate                    Macro's enable    Gate's enable      Cost
+======================  ================  =================  ==========
+banks 0 to 7, sum       6,737 cycles      7,897 cycles       1.21 mW
+queue write             3,017             3,570              0.29 mW
+queue read              3,017             3,633              0.32 mW
+======================  ================  =================  ==========
+
+The 1.81 mW that the supersets cost is 8% of the margin of section 5.
+
+
+=================
+3  Enable timing
+=================
+
+3.1  Budget
+-----------
+
+A gate stands between the clock tree and its macros, so its clock pin sees
+the edge before the macro does. The gate's latch closes at that edge, and its
+enable must arrive one setup time before it. The ``clk`` period is 1,176 ps
+with 35 ps of setup uncertainty and 5% OCV on cells and nets. The ICG's
+enable setup at SS is 57 to 80 ps for the slews seen here (Liberty's table),
+against the macro's enable setup of about 100 ps. Each gate hangs on the
+input net of a leaf buffer (section 6), so its clock arrives 30 to 40 ps
+before that leaf's flops. The registers that open a bank gate sit in the
+queue head and drive all eight bank gates, so a gate on an early branch can
+see its clock up to about 75 ps before those registers' clock (release 1.1's
+flops spread from 274 to 308 ps). The enable's path may then take
+(1,176 - 35 - 80 - 75) / 1.05 = 940 ps from the register's clock pin.
+
+3.2  The paths of release 1.1
+-----------------------------
+
+``lp/enable_probe.tcl`` timed release 1.1's routed database (sign-off run 22,
+its layout and SS parasitics, in the SDC that sign-off read) and reported the
+worst setup path into every macro enable pin. The following table gives the
+results.
+
+=================================  ==============  ===============================================
+Enable pin                         Setup slack     Worst start point
+=================================  ==============  ===============================================
+bank ``ce_in``, 16 pins            167 to 244 ps   ``u_lookup.slot_pending``, ``u_queue.head_entry``
+ring ``wen_in``                    754 ps          ``u_axi.rready_seen_q``
+ring ``ren_in``                    573 ps          ``u_decoder.fetched_q``
+queue ``wen_in``                   261 ps          ``u_lookup.slot_pending``
+queue ``ren_in``                   208 ps          ``u_lookup.slot_pending``
+=================================  ==============  ===============================================
+
+A bank's enable takes about 900 ps from its start point: the slot's pending
+flag is selected by the head's slot (64 to 1), the lane's ready term and the
+priority between lanes follow, and the bank compare and the fill term end at
+a four-input OR beside the macros. Moved to a gate with the budget of section
+3.1, the worst bank path, about 900 ps with its derates, would keep at most
+about 40 ps before placement changes, and the queue's paths about 100 ps.
+These are too thin for a layout that starts anew, so the bank and queue gates
+take the register enables of section 2.2, whose paths are a register, a 3-bit
+compare or a pointer compare, and an OR of four terms, about 150 ps. They keep
+about 790 ps of the budget. The ring's enables keep more than 500 ps as they
+are.
+
+3.3  Hold at the gates
+----------------------
+
+The enable's hold check at FF compares the launching register's clock plus
+its clock-to-output delay and the enable's path with the gate's clock plus
+the ICG's hold time and the 8 ps uncertainty. Each gate hangs one buffer
+level above the flops, so most launching clocks arrive after the gate's, but
+a register on an early branch can lead a gate on a late one. The hold repair
+of the layout treats the gates' enables as it treats every other endpoint,
+to a 20 ps margin, and the design keeps at least 10 ps at every gate in
+sign-off. The gate report gives the hold slack of every gate at FF.
+
+
+===============================
+4  Behaviour in special cases
+===============================
+
+4.1  Reset
+----------
+
+Every register that opens a gate is reset (``head_needed``, ``t1_valid``, the
+pointers, the AXI unit's valid and acknowledge registers, the decoder's
+counters), or, as ``head_entry`` and ``beat_index`` are, is read only under
+one that is. From the first edge at which ``rst_n`` acts, every gate's enable
+is low, and the macros see no edge until the first access after the reset.
+No macro output reaches a port or a control register while the block is in
+reset, so a gate that passes an edge before ``rst_n`` acts changes nothing
+that can be seen. The four-state reset check (section 7) shows that no
+control output is unknown after reset with the macros behind their gates.
+
+4.2  First access after each reset
+----------------------------------
+
+The first bank read after ``rst_n`` is released is issued in the cycle after
+the head entry is loaded, with ``head_needed`` and ``head_entry`` already in
+their registers, so the gate is open in the cycle of the read. The first fill
+write follows the fill engine's first beat register, and the first ring write
+the AXI unit's first beat register, in the same way. A reset of the register
+port alone (``rst_reg_n``) does not touch a gate's enable, because every
+enable is in the ``clk`` domain.
+
+4.3  A fill write and lane reads in one cycle
+---------------------------------------------
+
+A fill write takes its bank ahead of any read, and a lane whose bank is being
+written is not ready. With a fill write to bank 2 and the three lanes of the
+head needing banks 2, 2 and 5, the cycle's macro enables are bank 2 (the
+fill) and bank 5 (lane 2). The gate of bank 2 opens for both the fill and the
+waiting lanes, the gate of bank 5 opens for lane 2, and the lanes of bank 2
+read in a later cycle with the gate open again. No edge that a macro needs
+is lost, and the same holds for any mix of lanes and banks, because each
+gate's enable contains the macro's.
+
+4.4  Scan shift and capture
+---------------------------
+
+In shift (``scan_en`` high) every gate is open through its test enable, and
+the macros are clocked in every shift cycle as in release 1.1. Their enables
+then follow whatever the chains hold, also as in release 1.1, and the macros'
+contents are not part of any chain. In capture (``scan_en`` low) each gate
+follows its enable, computed from the registers that the chains loaded.
+
+
+=============================
+5  Expected power
+=============================
+
+The following table gives the expected power by group, from the shares of
+section 2.2 and the measured cost of an edge (2.29 mW a pin at full rate).
+
+=================================  ============  ============
+Group                              Release 1.1   Release 1.4
+=================================  ============  ============
+macro clock pins                   50.38 mW      12.92 mW
+macro data pins                    0.21 mW       0.21 mW
+macro leakage                      2.45 mW       2.45 mW
+fixed SRAM power                   28.50 mW      28.50 mW
+clock tree and gates               2.73 mW       2.6 mW
+registers                          5.25 mW       5.25 mW
+logic                              2.53 mW       2.55 mW
+total                              92.04 mW      54.5 mW
+margin to 76 mW                    \-            21.5 mW
+=================================  ============  ============
+
+The banks take 8.21 mW of the clock pins, the ring 0.97 mW and the queue
+3.74 mW. The tree loses the 19 buffers that fed the macros' 22 pins and
+gains twelve gates and twelve buffers, which drive the same pins at the
+gated rate. A gate's clock pin toggles in every cycle, and the existing
+ICGs of release 1.1 read under 1 uW each in sign-off run 22, so the gates
+cost little. The tree figure assumes the macro pin nets' switching (22 pins
+of 25 fF at 0.7 V, about 0.23 mW at full rate) falls with the gated shares.
+The gates' enables add about 50 cells.
+
+Mutants that widen a gate's enable (a term stuck at 1, or the test enable
+stuck at 1) change only power, never a port. Sign-off replaces a mutant that
+a proof shows to change no output, and one that shows only when a clock
+gate's test pin rises, so such mutants are not expected to survive; any
+that does is listed as a weakness of the testbench.
+
+5.1  Other recoveries
+---------------------
+
+The following table gives the other recoveries that were weighed, and why
+each is left out.
+
+=================================  =================  ==================================================
+Recovery                           Expected saving    Reason to leave it
+=================================  =================  ==================================================
+threshold swaps on slack           under 0.01 mW      cell leakage is 0.014 mW at TT, where sign-off
+                                                      takes power
+tree sizing                        about 0.3 mW       the tree is 3% of the block; its sizing also
+                                                      sets insertion and skew, which the GPU top
+                                                      balances against
+registers that load every cycle    about 1 mW         needs more RTL gates, with their own reviews and
+                                                      timing, and the margin is 21 mW without them
+exact bank and queue enables       1.81 mW            the register enables keep 800 ps of setup
+                                                      instead of about 100 ps (section 3.2)
+=================================  =================  ==================================================
+
+
+============================
+6  Placement and clock tree
+============================
+
+The macros stay where release 1.1 placed them. Each bank's two macros face
+each other across channel A (banks 0 to 3) or channel B (banks 4 to 7) with
+their pins in the channel, so the bank's gate stands in the channel at the
+middle of its two clock pins. The ring gates stand in the channel between the
+two ring macros, and the queue gates at the queue's west edge, beside its
+clock pins. A bank or ring gate drives two 25 fF pins and about 15 um of
+wire, a queue gate one pin.
+
+No gate cell of the kit drives that load within the clock pin slew limit
+(60 ps at TT). In the first layout (run 13) ``ICGx4`` of RVT drove the two
+pins itself, took 113 ps and gave 207 ps of slew at SS, and the macros' clock
+came 389 ps after the port. Each gate is therefore an ``ICGx2`` of LVT, which
+drives one ``BUFx12f`` at the pins, the buffer that release 1.1 gave each
+macro.
+
+Release 1.1 took the macros' clock pins off the net before the tree was built
+and gave each macro a buffer of its own on the input net of the flops' leaf
+buffer nearest to it, so that it saw the flops' latency. The release does the
+same with the gates: their clock pins are taken off before the tree is built,
+and each gate is then hung on the input net of the leaf buffer nearest to its
+macros. The two gates of the queue take the same net. The macros see the
+flops' latency plus the gate's delay and the buffer's, less a leaf buffer's.
+
+=====================================  =================  ====================
+Figure                                 Release 1.1        Release 1.4, planned
+=====================================  =================  ====================
+macro clock pins, arrival at SS        283 to 297 ps      290 to 330 ps
+flops, arrival at SS (own check)       274 to 308 ps      as release 1.1
+skew                                   33.1 ps            within 60 ps
+insertion, the highest                 308 ps             at most 340 ps
+=====================================  =================  ====================
+
+
+=================
+7  Verification
+=================
+
+The locked testbench runs on the release's RTL and must pass every run with
+release 1.1's cycle counts (1,504 strip and 1,500 list cycles). Sign-off
+injects the following faults, each of which must fail the bench, with
+release 1.1's four faults of the reset gates.
+
+=========================================  ===========================================
+Fault                                      Expected failure
+=========================================  ===========================================
+bank gate enable without the fill write    a filled vertex reads stale data
+every gate enable one cycle late           reads and writes miss their edge
+ring write clock gated by the ring's       stream beats are lost
+read enable
+=========================================  ===========================================
+
+The third fault is put on the ring, because the queue's read gate opens in
+every cycle in which its write gate does, so gating the queue's write clock
+by its read enable changes nothing.
+
+The project's own checks hold the routed block as they do the 1.0 GHz grade:
+scan shift through every chain, the four-state reset check on the RTL and the
+routed netlist with the macros behind their gates, the workload rate on the
+routed netlist, insertion delay and skew to every flop and every macro clock
+pin through its gate, the SLVT share, and the floorplan check against release
+1.1's routed DEF (outline, pins, pin order, macro positions and
+orientations). The clock-gating setup check of every gate at SS and its hold
+check at FF are reported from the routed database.
