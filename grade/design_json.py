@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 # Writes the copy's design.json with clk at the grade's period, and with the
 # grade's constraints as the flow's SDC. Files, bench, resets and the rest stay
-# as the copy states them, so the grade is judged by release 1.1's bench.
+# as the copy states them, so the grade is judged by release 1.1's bench. With
+# --copy they are taken from another copy of the sources at the same places.
 
 import argparse
 import json
@@ -20,9 +21,17 @@ def main():
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--config", required=True, help="flow settings of the grade")
     parser.add_argument("--sdc", nargs="+", required=True, help="constraints of the grade")
+    parser.add_argument("--copy", nargs=2, metavar=("FROM", "TO"),
+                        help="another copy of the sources, whose files replace those under FROM")
     args = parser.parse_args()
 
-    design = json.loads(Path(args.source).read_text())
+    source_text = Path(args.source).read_text()
+    if args.copy:
+        old, new = (folder.rstrip("/") + "/" for folder in args.copy)
+        if old not in source_text:
+            sys.exit(f"design_json: {args.source} names nothing under {old}")
+        source_text = source_text.replace(old, new)
+    design = json.loads(source_text)
     clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == args.clock]
     if len(clocks) != 1:
         sys.exit(f"design_json: {args.source} has {len(clocks)} clocks on port {args.clock}, not 1")

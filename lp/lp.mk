@@ -1,0 +1,202 @@
+# ----------------------------------------------------------------------------
+# lp.mk : targets of the low-power release
+# ----------------------------------------------------------------------------
+# The release is release 1.1's twice-patched copy with the macro clock gates
+# of lp/rtl.patch, laid out again from synthesis to GDS at 850 MHz in release
+# 1.1's outline, pins and macro places. Its stages are the frozen flow's, run
+# by make with GRADE=lp into build/lp (lp/settings.mk), with its own clock
+# tree stage.
+
+LP_BUILD            = build/lp
+LP_SRC              = $(LP_BUILD)/src
+LP_FLOW             = $(LP_BUILD)/flow
+LP_ROUTED_DB        = $(LP_FLOW)/5_3_finish.odb
+LP_PLACED_DEF       = $(LP_FLOW)/3_3_detail_place.def
+LP_CONFIG           = signoff/gardiner_pa_lp.toml
+LP_DESIGN           = $(LP_BUILD)/design.json
+LP_PERIOD_NS        = 1.176
+LP_MAKE             = $(MAKE) --no-print-directory GRADE=lp
+
+# Sign-off reads the copy's paths from the project's root, so the copy must
+# stay at this path.
+LP_PATCHES          = lp/rtl.patch lp/spec.patch
+LP_FAULTS           = $(sort $(wildcard lp/faults/*.patch))
+LP_RELEASE_FAULTS   = $(sort $(wildcard eco/reset/faults/*.patch))
+
+LP_RESET            = RESET_BUILD=$(LP_BUILD)/reset RESET_BENCH=$(LP_SRC)/tests/reset/reset_x_tb.sv \
+                      RESET_PASS="$(RESET_ECO_RESET_PASS)"
+LP_SCAN             = SCAN_BUILD=$(LP_BUILD)/scan SCAN_PLACED_DB=$(LP_ROUTED_DB)
+
+LP_BENCH            = $(MAKE) --no-print-directory -C $(LP_SRC) -f tb/bench.mk \
+                      FLOW_HOME=$(FLOW_HOME) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+
+# The workload run of the copy's bench on the routed netlist, zero delay, with
+# the simulation copy that the scan check writes.
+LP_GATE_BENCH       = $(LP_BUILD)/gate-bench
+LP_GATE_RTL         = $(abspath $(SIM_KIT_CELLS) $(LP_BUILD)/scan/good/netlist.v $(SIM_MACROS))
+
+.PHONY: lp-src lp-design lp-bench lp-shares lp-synth lp-place lp-route lp-checks lp-scan-shift \
+        lp-scan-shift-bad lp-reset-x lp-reset-x-routed lp-equiv lp-equiv-placed lp-check-flow lp-workload \
+        lp-gates lp-early lp-views signoff-lp release-lp
+
+ifneq ($(GRADE),lp)
+
+# ---------------------------------------------------------------- patched copy
+# The copy is release 1.1's copy with this release's patches, made again
+# only when a patch or the copy below it changes in content. Release 1.1's
+# fault patches are rewritten to plant their faults in this copy.
+lp-src: $(LP_SRC)/.patched
+
+$(LP_BUILD)/inputs.sha256: $(RESET_ECO_SRC)/.patched FORCE
+	@mkdir -p $(@D)
+	@{ cat $(RESET_ECO_DIR)/inputs.sha256; sha256sum $(LP_PATCHES) $(LP_RELEASE_FAULTS); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(LP_SRC)/.patched: $(LP_BUILD)/inputs.sha256
+	rm -rf $(LP_SRC) $(LP_BUILD)/faults
+	mkdir -p $(LP_SRC) $(LP_BUILD)/faults
+	cp -r $(RESET_ECO_SRC)/. $(LP_SRC)/
+	rm -f $(LP_SRC)/.patched
+	for patch in $(LP_PATCHES); do \
+	  echo "apply $$patch"; \
+	  patch -p1 -F0 -s --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; \
+	done
+	for fault in $(LP_RELEASE_FAULTS); do \
+	  sed 's#build/eco-reset/src/#$(LP_SRC)/#g' $$fault > $(LP_BUILD)/faults/$$(basename $$fault); \
+	done
+	touch $@
+
+lp-design: lp-src
+	@$(PYTHON) grade/design_json.py $(RESET_ECO_SRC)/design.json $(LP_DESIGN) --period-ns $(LP_PERIOD_NS) \
+	    --config lp/settings.mk --sdc lp/func.sdc --copy $(RESET_ECO_SRC) $(LP_SRC)
+
+# ---------------------------------------------------------------- bench and enable shares
+lp-bench: lp-src
+	@$(LP_BENCH) bench BENCH_DIR=../bench
+
+# The locked workload run with a monitor of the macros' enables bound into
+# the bench, on release 1.1's copy and on this release's copy.
+define lp_shares
+	@mkdir -p $(2)
+	cd $(1) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NUM_THREADS) \
+	  --top-module gardiner_pa_tb -Mdir $(abspath $(2))/verilator -CFLAGS -O0 $(abspath $(BENCH_KIT_CELLS)) \
+	  rtl/gardiner_pa_pkg.sv $$(ls rtl/*.sv | grep -v '/gardiner_pa_pkg.sv$$') macros/*.sv $$(cat tb/files.f) \
+	  $(abspath lp/enable_monitor.sv) > $(abspath $(2))/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+	cd $(1) && $(abspath $(2))/verilator/Vgardiner_pa_tb +test=workload +case_dir=tests/cases \
+	  +period_ns=$(LP_PERIOD_NS) > $(abspath $(2))/workload.log 2>&1
+	@grep -q '^BENCH PASS' $(2)/workload.log || { echo "lp-shares: workload run failed, see $(2)/workload.log"; exit 1; }
+	@grep '^SHARE\|^FIGURE' $(2)/workload.log
+endef
+
+lp-shares: eco-reset-src lp-src
+	$(call lp_shares,$(RESET_ECO_SRC),$(LP_BUILD)/shares-1.1)
+	$(call lp_shares,$(LP_SRC),$(LP_BUILD)/shares)
+
+# Every bench run on this release's copy with lp/enable_check.sv bound into
+# the bench: in every clk edge out of scan shift, each macro whose enable is
+# high must find its gate's enable high. The copy with a bank gate that
+# misses the fill write must fail the check.
+LP_CHECK_RUNS       = workload random_a random_b backpressure errors registers resets conflicts latency \
+                      decoder_edges negative_deltas reset_outputs
+LP_CHECK_FAULT      = lp/faults/bank_fill_missed.patch
+
+# $(call lp_enable_check,SOURCES,BUILD,PASS COMMAND)
+define lp_enable_check
+	@mkdir -p $(2)
+	cd $(1) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NUM_THREADS) \
+	  --top-module gardiner_pa_tb -Mdir $(abspath $(2))/verilator -CFLAGS -O0 $(abspath $(BENCH_KIT_CELLS)) \
+	  rtl/gardiner_pa_pkg.sv $$(ls rtl/*.sv | grep -v '/gardiner_pa_pkg.sv$$') macros/*.sv $$(cat tb/files.f) \
+	  $(abspath lp/enable_check.sv) > $(abspath $(2))/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+	@rm -f $(2)/*.log.run
+	@for run in $(LP_CHECK_RUNS); do \
+	  arguments="+test=$$run"; test $$run = reset_outputs && arguments="$$arguments +case=resets"; \
+	  (cd $(1) && timeout 300 $(abspath $(2))/verilator/Vgardiner_pa_tb $$arguments \
+	    +case_dir=tests/cases +period_ns=$(LP_PERIOD_NS)) > $(2)/$$run.log.run 2>&1 || true; \
+	done
+	@$(PYTHON) lp/enable_verdict.py $(3) $(addprefix $(2)/,$(addsuffix .log.run,$(LP_CHECK_RUNS)))
+endef
+
+.PHONY: lp-enable-check lp-enable-check-bad
+
+lp-enable-check: lp-src
+	$(call lp_enable_check,$(LP_SRC),$(LP_BUILD)/enable-check,--expect pass)
+
+lp-enable-check-bad: lp-src
+	rm -rf $(LP_BUILD)/enable-check-bad/src
+	mkdir -p $(LP_BUILD)/enable-check-bad/src
+	cp -r $(LP_SRC)/. $(LP_BUILD)/enable-check-bad/src/
+	patch -p4 -F0 -s --no-backup-if-mismatch -d $(LP_BUILD)/enable-check-bad/src < $(LP_CHECK_FAULT)
+	$(call lp_enable_check,$(LP_BUILD)/enable-check-bad/src,$(LP_BUILD)/enable-check-bad,--expect miss)
+
+# ---------------------------------------------------------------- layout
+lp-synth: lp-src
+	$(LP_MAKE) synth
+
+lp-place: lp-src
+	$(LP_MAKE) place
+
+lp-route: lp-src
+	$(LP_MAKE) route
+
+# ---------------------------------------------------------------- own checks
+lp-scan-shift: lp-route
+	$(LP_MAKE) scan-shift $(LP_SCAN)
+
+# One flop of chain 3 bypassed in a copy of the routed netlist must fail that
+# chain alone.
+lp-scan-shift-bad: lp-scan-shift
+	$(LP_MAKE) scan-shift-bad $(LP_SCAN)
+
+lp-reset-x: lp-src
+	$(LP_MAKE) reset-x $(LP_RESET)
+
+lp-reset-x-routed: lp-scan-shift
+	$(LP_MAKE) reset-x-placed $(LP_SCAN) $(LP_RESET)
+
+# The routed netlist must equal the copy's RTL.
+lp-equiv: lp-route
+	$(LP_MAKE) equiv EQUIV_BUILD=$(LP_BUILD)/equiv EQUIV_PLACED_DB=$(LP_ROUTED_DB)
+
+lp-equiv-placed: lp-place
+	$(LP_MAKE) equiv EQUIV_BUILD=$(LP_BUILD)/equiv-placed
+
+# Unconstrained endpoints and constraints that match nothing, in both modes.
+lp-check-flow: lp-place
+	$(LP_MAKE) check-flow
+
+lp-workload: lp-scan-shift
+	@$(LP_BENCH) bench-run-workload BENCH_DIR=$(abspath $(LP_GATE_BENCH)) \
+	    BENCH_RTL="$(LP_GATE_RTL)" BENCH_KIT_CELLS= BENCH_PERIOD=$(LP_PERIOD_NS)
+	@grep '^FIGURE' $(LP_GATE_BENCH)/logs/workload.log
+
+# Clock-gating setup at SS and hold at FF of every macro gate, and the clock
+# arrival at every macro clock pin, on the routed database.
+lp-gates: lp-route
+	$(LP_MAKE) gate-report
+
+# The clock and threshold checks must fail on the placed block, which has no
+# tree, and on the routed netlist made all SLVT.
+lp-checks: lp-route
+	$(MAKE) --no-print-directory check-floorplan-lp check-floorplan-lp-bad
+	$(LP_MAKE) check-clock check-clock-bad check-vt check-vt-bad
+	$(MAKE) --no-print-directory lp-scan-shift lp-scan-shift-bad lp-reset-x lp-reset-x-routed lp-equiv \
+	    lp-workload lp-gates
+
+# ---------------------------------------------------------------- hand-off views
+LP_VIEWS            = VIEWS_DB=$(LP_ROUTED_DB) VIEWS_GDS=$(LP_FLOW)/final/$(DESIGN_TOP).gds \
+                      VIEWS_SDC_DIR=lp VIEWS_DIR=$(LP_BUILD)/handoff
+
+lp-views: lp-route
+	$(LP_MAKE) views $(LP_VIEWS)
+
+# ---------------------------------------------------------------- sign-off
+lp-early: lp-place lp-design
+	signoff run $(LP_CONFIG) --early $(LP_PLACED_DEF) -j $(NUM_THREADS) --out build/signoff-early-lp
+
+signoff-lp: lp-route lp-design lp-checks
+	signoff run $(LP_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa_lp
+
+release-lp:
+	$(MAKE) --no-print-directory signoff-lp SIGNOFF_FLAGS=--release
+
+endif
