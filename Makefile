@@ -18,6 +18,11 @@ ifeq ($(GRADE),compact)
 include compact/settings.mk
 include tools/compact.mk
 endif
+# GRADE=lp builds the low-power release.
+ifeq ($(GRADE),lp)
+include lp/settings.mk
+include tools/lp.mk
+endif
 include flow/flow.mk
 include flow/vt_stages.mk
 include flow/checks/checks.mk
@@ -33,6 +38,7 @@ include murphi/model.mk
 include eco/eco.mk
 include grade/grade.mk
 include compact/compact.mk
+include lp/lp.mk
 include ci.mk
 
 .PHONY: synth floorplan place checks check-floorplan check-floorplan-bad check-flow check-flow-bad \

@@ -129,7 +129,8 @@ $(eval $(call stage,3_6_place_repair,place_repair,3_3_detail_place,\
 $(eval $(call stage,4_1_clock_tree,clock_tree,3_6_place_repair,\
     $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) \
     $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CLOCK_WIRE_LAYER) \
-    $(CLOCK_TRUNK_LAYERS) $(MACRO_CLOCK_PINS) $(MACRO_CLOCK_BUFFER),flow/corners.tcl flow/clock_leaves.tcl))
+    $(CLOCK_TRUNK_LAYERS) $(MACRO_CLOCK_PINS) $(MACRO_CLOCK_BUFFER) $(MACRO_GATE_CELL),\
+    flow/corners.tcl flow/clock_leaves.tcl))
 
 $(eval $(call stage,4_2_clock_repair,clock_repair,4_1_clock_tree,\
     $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CLOCK_WIRE_LAYER) $(CLOCK_TRUNK_LAYERS) \

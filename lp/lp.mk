@@ -172,7 +172,7 @@ lp-workload: lp-scan-shift
 # Clock-gating setup at SS and hold at FF of every macro gate, and the clock
 # arrival at every macro clock pin, on the routed database.
 lp-gates: lp-route
-	$(LP_MAKE) gate-report
+	$(LP_MAKE) gate-report gate-report-bad
 
 # The clock and threshold checks must fail on the placed block, which has no
 # tree, and on the routed netlist made all SLVT.
@@ -198,5 +198,28 @@ signoff-lp: lp-route lp-design lp-checks
 
 release-lp:
 	$(MAKE) --no-print-directory signoff-lp SIGNOFF_FLAGS=--release
+
+else
+
+# ---------------------------------------------------------------- gate report, read with GRADE=lp
+.PHONY: gate-report gate-report-bad
+
+gate-report: $(FLOW_RESULTS)/5_3_finish.odb
+	$(call timed,gate report,GATE_REPORT_DB=$(FLOW_RESULTS)/5_3_finish.odb GATE_REPORT_MOVE= \
+	    $(call place_and_route,lp/gate_report.tcl,$(LOGS)/gate_report.log),$(LOGS)/gate_report.log)
+	@grep "^gate report:" $(LOGS)/gate_report.log
+
+# The queue's read gate moved ahead of the tree must fail the check of the
+# queue's two clocks.
+GATE_REPORT_BAD_GATE = u_queue.u_store_read_gate.u_icg
+
+gate-report-bad: $(FLOW_RESULTS)/5_3_finish.odb
+	@if GATE_REPORT_DB=$(FLOW_RESULTS)/5_3_finish.odb GATE_REPORT_MOVE=$(GATE_REPORT_BAD_GATE) \
+	    $(call place_and_route,lp/gate_report.tcl,$(LOGS)/gate_report_bad.log); then \
+	    echo "gate report passed a queue gate moved ahead of the tree"; exit 1; fi
+	@grep "^gate report: FAIL" $(LOGS)/gate_report_bad.log
+	@grep -q "^gate report: FAIL u_queue.u_store.u_macro has its clocks" $(LOGS)/gate_report_bad.log \
+	    || { echo "gate report failed on the moved gate, but not at the queue's clocks"; exit 1; }
+	@echo "gate report failed on the moved queue gate, as it must"
 
 endif

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk : floorplan checks of the grade and the derivative
+# checks.mk : floorplan checks of the grade, the derivative and release 1.4
 # ----------------------------------------------------------------------------
 # These targets read the layouts' DEFs at fixed paths and build nothing, so
 # they give the same result from any make, with or without GRADE. A missing
@@ -41,7 +41,8 @@ define floorplan_copy
 endef
 
 .PHONY: check-floorplan-compact check-floorplan-compact-bad check-floorplan-grade check-floorplan-grade-bad \
-        check-floorplan-compact-placed check-floorplan-grade-placed
+        check-floorplan-compact-placed check-floorplan-grade-placed check-floorplan-lp check-floorplan-lp-bad \
+        check-floorplan-lp-placed
 
 # ----------------------------------------------------------------------------
 # Placed layouts, as in CI
@@ -51,6 +52,9 @@ check-floorplan-compact-placed:
 
 check-floorplan-grade-placed:
 	$(MAKE) --no-print-directory check-floorplan-grade check-floorplan-grade-bad FLOORPLAN_STAGE=placed
+
+check-floorplan-lp-placed:
+	$(MAKE) --no-print-directory check-floorplan-lp check-floorplan-lp-bad FLOORPLAN_STAGE=placed
 
 # ----------------------------------------------------------------------------
 # Compact derivative
@@ -127,3 +131,34 @@ check-floorplan-grade-bad:
 	@$(FLOORPLAN_FLIP_MACRO) $(FLOORPLAN_REFERENCE) > $(FLOORPLAN_FLIPPED_MACRO)
 	$(call floorplan_copy,$(FLOORPLAN_FLIPPED_MACRO),a ring macro mirrored)
 	$(call floorplan_must_fail,$(FLOORPLAN_GRADE_FLIPPED),$(FLOORPLAN_GRADE_CHECKS)/flipped_macro.log,a reference with a ring macro mirrored,macros: .* at the reference)
+
+# ----------------------------------------------------------------------------
+# Low-power release
+# ----------------------------------------------------------------------------
+# Held to release 1.1's outline, pins, pin order and macro places as the
+# grade is, with the same two bad references.
+FLOORPLAN_LP_FLOW          = build/lp/flow
+FLOORPLAN_LP_CHECKS        = $(FLOORPLAN_LP_FLOW)/checks
+FLOORPLAN_LP_DEFS          = $(FLOORPLAN_LP_FLOW)/2_6_pdn.def $(FLOORPLAN_LP_FLOW)/3_3_detail_place.def \
+                             $(call floorplan_routed_file,$(FLOORPLAN_LP_FLOW)/final/$(DESIGN_TOP).def)
+FLOORPLAN_LP_SETTINGS      = flow/settings.mk lp/settings.mk
+FLOORPLAN_LP               = $(PYTHON) $(FLOORPLAN_SCRIPT) --layout lp \
+                             --floorplan-def $(FLOORPLAN_LP_FLOW)/2_6_pdn.def \
+                             --placed-def $(FLOORPLAN_LP_FLOW)/3_3_detail_place.def \
+                             $(call floorplan_routed,$(FLOORPLAN_LP_FLOW)/final/$(DESIGN_TOP).def) \
+                             --lef $(call floorplan_lefs,RVT LVT)
+FLOORPLAN_LP_MOVED_MACRO   = $(FLOORPLAN_LP_CHECKS)/moved_macro.def
+FLOORPLAN_LP_FLIPPED_MACRO = $(FLOORPLAN_LP_CHECKS)/flipped_macro.def
+
+check-floorplan-lp:
+	$(FLOORPLAN_LP) --reference-def $(FLOORPLAN_REFERENCE) --settings $(FLOORPLAN_LP_SETTINGS)
+
+check-floorplan-lp-bad:
+	$(call floorplan_inputs,$(FLOORPLAN_LP_DEFS) $(FLOORPLAN_REFERENCE))
+	@mkdir -p $(FLOORPLAN_LP_CHECKS)
+	@$(FLOORPLAN_MOVE_MACRO) $(FLOORPLAN_REFERENCE) > $(FLOORPLAN_LP_MOVED_MACRO)
+	$(call floorplan_copy,$(FLOORPLAN_LP_MOVED_MACRO),the queue macro moved)
+	$(call floorplan_must_fail,$(FLOORPLAN_LP) --reference-def $(FLOORPLAN_LP_MOVED_MACRO) --settings $(FLOORPLAN_LP_SETTINGS),$(FLOORPLAN_LP_CHECKS)/moved_macro.log,a reference with the queue macro one row north,macros: .* at the reference)
+	@$(FLOORPLAN_FLIP_MACRO) $(FLOORPLAN_REFERENCE) > $(FLOORPLAN_LP_FLIPPED_MACRO)
+	$(call floorplan_copy,$(FLOORPLAN_LP_FLIPPED_MACRO),a ring macro mirrored)
+	$(call floorplan_must_fail,$(FLOORPLAN_LP) --reference-def $(FLOORPLAN_LP_FLIPPED_MACRO) --settings $(FLOORPLAN_LP_SETTINGS),$(FLOORPLAN_LP_CHECKS)/flipped_macro.log,a reference with a ring macro mirrored,macros: .* at the reference)

@@ -46,6 +46,7 @@ LAYOUTS = {
     "frozen":  Layout(53.0,  "target",  None,  None,    False,     False,        False),
     "grade":   Layout(53.0,  "target",  None,  None,    True,      True,         True),
     "compact": Layout(62.6,  "rounded", 70.0,  23500.0, True,      False,        True),
+    "lp":      Layout(53.0,  "target",  None,  None,    True,      True,         True),
 }
 
 
