@@ -31,7 +31,7 @@ Change                                      Record
 Base layers held in release 1.0's table     this record, section 2
 Reset gates as a second ECO, release 1.1    ``010_reset_eco.rst`` (run 9)
 Hand-off views from release 1.1's database  ``010_reset_eco.rst``
-Landing checks in three lanes               ``README.rst``, section 3
+Landing checks in three lanes               ``doc/build.rst``, section 1
 ==========================================  =========================================
 
 2  Stage figures
