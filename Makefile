@@ -46,7 +46,8 @@ include ci.mk
         all signoff own-checks views eco eco-checks eco-scan-shift eco-reset-x check-eco-clock \
         check-eco-vt signoff-frozen signoff-eco release eco-reset reset-eco-checks reset-eco-scan-shift \
         reset-eco-reset-x reset-eco-reset-x-routed reset-eco-reset-x-release signoff-reset-eco release-1g \
-        signoff-builds signoff-run-frozen signoff-run-eco signoff-run-reset-eco signoff-run-1g signoff-run-compact
+        signoff-builds signoff-run-frozen signoff-run-eco signoff-run-reset-eco signoff-run-1g signoff-run-compact \
+        signoff-run-lp
 
 synth: $(SYNTH_NETLIST)
 
@@ -113,18 +114,41 @@ all: route
 
 own-checks: checks route-checks scan-shift scan-shift-bad reset-x reset-x-bad equiv
 
-# The five layouts and their own checks are built one after the other. Their
-# sign-off runs then go side by side, each on SIGNOFF_THREADS threads, since
-# a run only reads the layouts and writes its own folder.
-SIGNOFF_FLAGS   ?= --record
-SIGNOFF_THREADS ?= 3
-SIGNOFF_RUNS     = signoff-run-frozen signoff-run-eco signoff-run-reset-eco signoff-run-1g signoff-run-compact
+# The six layouts and their own checks are built one after the other. Their
+# sign-off runs then go in SIGNOFF_JOBS lanes side by side, each run on
+# SIGNOFF_THREADS threads, since a run only reads the layouts and writes its
+# own folder. A lane takes the runs in turn.
+#
+# The number of lanes follows from memory. SIGNOFF_PEAK_GB is the largest
+# peak measured of one whole sign-off run with its children
+# (scripts/peak_memory.py, which writes each run's figure to
+# build/signoff-memory), rounded up; doc/build.rst gives the measurements.
+# SIGNOFF_MEMORY_GB leaves 8 GB of the machine's 48 GB to the system.
+SIGNOFF_FLAGS     ?= --record
+SIGNOFF_PEAK_GB   ?= 12
+SIGNOFF_MEMORY_GB ?= 40
+SIGNOFF_JOBS      ?= $(shell expr $(SIGNOFF_MEMORY_GB) / $(SIGNOFF_PEAK_GB))
+SIGNOFF_THREADS   ?= $(shell expr $$(nproc) / $(SIGNOFF_JOBS))
+SIGNOFF_RUNS       = signoff-run-lp signoff-run-compact signoff-run-1g signoff-run-reset-eco signoff-run-eco \
+                     signoff-run-frozen
+
+# $(call signoff_lane,N): the runs of lane N, every SIGNOFF_JOBS-th from the Nth
+signoff_lane       = $(subst $(space),$(comma),$(strip $(foreach index,$(shell seq $(1) $(SIGNOFF_JOBS) \
+                     $(words $(SIGNOFF_RUNS))),$(word $(index),$(SIGNOFF_RUNS)))))
+SIGNOFF_LANES      = $(foreach lane,$(shell seq 1 $(SIGNOFF_JOBS)),$(SIGNOFF_THREADS):$(call signoff_lane,$(lane)))
+
+# $(call signoff_run,CONFIG,NAME): one whole run, its peak memory measured
+signoff_run        = $(PYTHON) scripts/peak_memory.py --output build/signoff-memory/$(2).txt -- \
+                     signoff run $(1) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(2)
 
 signoff: signoff-builds
-	LANES_DIR=build/signoff-lanes scripts/ci_steps.sh $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_THREADS):$(run))
+	@echo "signoff: $(words $(SIGNOFF_RUNS)) runs in $(SIGNOFF_JOBS) lanes of $(SIGNOFF_THREADS) threads:" \
+	    "$(SIGNOFF_LANES)"
+	LANES_DIR=build/signoff-lanes scripts/ci_steps.sh $(SIGNOFF_LANES)
 
 signoff-builds: route own-checks eco eco-checks eco-reset reset-eco-checks grade-route grade-design grade-checks \
-                check-floorplan-grade check-floorplan-grade-bad compact-route compact-design compact-checks
+                check-floorplan-grade check-floorplan-grade-bad compact-route compact-design compact-checks \
+                lp-route lp-design lp-checks lp-enable-check lp-enable-check-bad
 
 signoff-frozen: route own-checks
 	$(MAKE) --no-print-directory signoff-run-frozen
@@ -136,19 +160,22 @@ signoff-reset-eco: eco-reset reset-eco-checks
 	$(MAKE) --no-print-directory signoff-run-reset-eco
 
 signoff-run-frozen:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa
+	$(call signoff_run,$(SIGNOFF_CONFIG),gardiner_pa)
 
 signoff-run-eco:
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa_eco
+	$(call signoff_run,$(ECO_SIGNOFF_CONFIG),gardiner_pa_eco)
 
 signoff-run-reset-eco:
-	signoff run $(RESET_ECO_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa_reset_eco
+	$(call signoff_run,$(RESET_ECO_CONFIG),gardiner_pa_reset_eco)
 
 signoff-run-1g:
-	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa_1g
+	$(call signoff_run,$(GRADE_CONFIG),gardiner_pa_1g)
 
 signoff-run-compact:
-	signoff run $(COMPACT_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gardiner_pa_compact
+	$(call signoff_run,$(COMPACT_CONFIG),gardiner_pa_compact)
+
+signoff-run-lp:
+	$(call signoff_run,$(LP_CONFIG),gardiner_pa_lp)
 
 # A release run compares its figures with the record of an earlier make signoff.
 release:
