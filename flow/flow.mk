@@ -164,7 +164,7 @@ $(eval $(call stage,5_2_detail_route,detail_route,5_1_global_route,\
     flow/corners.tcl))
 
 $(eval $(call stage,5_3_finish,finish,5_2_detail_route,$(FILL_CELLS) $(HOLD_ECO_MARGIN) $(HOLD_ECO_SETUP_FLOOR) \
-    $(HOLD_ECO_CELL) $(HOLD_ECO_ROUNDS),flow/corners.tcl flow/summary.tcl))
+    $(HOLD_ECO_CELL) $(HOLD_ECO_ROUNDS) $(HOLD_ECO_EDGE_STRIPS),flow/corners.tcl flow/summary.tcl))
 
 # ----------------------------------------------------------------------------
 # Stream

@@ -67,6 +67,25 @@ for {set round 1} {$round <= $::env(HOLD_ECO_ROUNDS)} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+
+    # A delay cell in front of a register file's pin is routed to it with the
+    # V4 strips along the macros' edges that the first routes had, since
+    # without them the router lands on the pin inside the obstruction's
+    # margin (HOLD_ECO_EDGE_STRIPS).
+    set strips {}
+    if {[info exists ::env(HOLD_ECO_EDGE_STRIPS)] && $::env(HOLD_ECO_EDGE_STRIPS) ne ""} {
+        set strip [expr {round($::env(MACRO_EDGE_STRIP) * $units)}]
+        set via_layer [[ord::get_db_tech] findLayer $::env(MACRO_EDGE_VIA_LAYER)]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend strips [odb::dbObstruction_create $block $via_layer \
+                    [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]]
+                lappend strips [odb::dbObstruction_create $block $via_layer \
+                    [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
     global_route -end_incremental
     detailed_route \
         -output_drc           $reports/hold_eco_drc.rpt \
@@ -74,6 +93,9 @@ for {set round 1} {$round <= $::env(HOLD_ECO_ROUNDS)} {incr round} {
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
         -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
         -verbose              1
+    foreach obstruction $strips {
+        odb::dbObstruction_destroy $obstruction
+    }
 }
 puts "hold eco: $inserted delay cells inserted"
 

@@ -76,3 +76,8 @@ export HOLD_ECO_MARGIN         =  15
 export HOLD_ECO_SETUP_FLOOR    =  60
 export HOLD_ECO_CELL           =  HB1xp67_ASAP7_75t_R
 export HOLD_ECO_ROUNDS         =  3
+
+# The first layout with the hold ECO (run 14) left six markers on M4 at a
+# ring macro's pin, where a delay cell's net was routed without the macro
+# edge strips, so the ECO's routes get them too.
+export HOLD_ECO_EDGE_STRIPS    =  1
