@@ -19,18 +19,18 @@ core from the netlist at the floorplan. The outline is fixed at RTL freeze.
 The table gives the figures after each stage, setup at SS and hold at SS and
 FF, in ps.
 
-=========================================  ======  ============  ======
-Stage                                      Setup   Hold SS/FF    Cells
-=========================================  ======  ============  ======
-Placed                                     +45.8   +12.8 / --    46,878
-Placement repair, 30 ps margin             +90.2   +20.5 / --    46,598
-Clock tree built, before repair            +49.3   -60.8 / -47.6 47,286
-Setup and hold repair (1,484 buffers)      +60.5   +19.8 / +8.9  48,637
-Shift-mode hold repair (27 buffers)        --      +19.6 / +9.8  48,664
-Global route, before repair                +34.1   +6.5 / -4.8   48,700
-Global route, repaired (1,309 buffers)     +53.0   +30.3 / +10.1 50,050
-Routed and extracted                       +63.6   +23.1 / +5.6  50,050
-=========================================  ======  ============  ======
+=========================================  ======  =============  ======
+Stage                                      Setup   Hold SS/FF     Cells
+=========================================  ======  =============  ======
+Placed                                     +45.8   +12.8 / --     46,878
+Placement repair, 30 ps margin             +90.2   +20.5 / --     46,598
+Clock tree built, before repair            +49.3   -60.8 / -47.6  47,286
+Setup and hold repair (1,484 buffers)      +60.5   +19.8 / +8.9   48,637
+Shift-mode hold repair (27 buffers)        --      +19.6 / +9.8   48,664
+Global route, before repair                +34.1   +6.5 / -4.8    48,700
+Global route, repaired (1,309 buffers)     +53.0   +30.3 / +10.1  50,050
+Routed and extracted                       +63.6   +23.1 / +5.6   50,050
+=========================================  ======  =============  ======
 
 2  Problems, causes and fixes
 =============================
