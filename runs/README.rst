@@ -30,6 +30,9 @@ Run  Commit    Stage reached   WNS     TNS   Hold WNS       Overflow            
 10   54237a4   routed, GDS     +53.4   0     +16.4 (FF)     84 M6 edges, note   0       53,318  8,094, 56%
 11   2e30757   routed, GDS     +51.5   0     +15.4 (FF)     62 M6 edges, note   0       53,519  8,027, 66.4%
 12   2e30757   routed, GDS     +75.3   0     +15.1 (FF)     90 M6 edges, note   0       53,752  8,018, 66.4%
+13   --        routed, GDS     +41.3   0     +15.5 (FF)     not kept            --      --      --
+14   ef8046c   routed, GDS     +58.2   0     +15.6 (FF)     39 M6 edges, note   6       53,708  8,033, 55.7%
+15   540101c   routed, GDS     +58.2   0     +15.6 (FF)     39 M6 edges, note   0       53,708  8,033, 55.7%
 ===  ========  ==============  ======  ====  =============  ==================  ======  ======  ===========================
 
 Run 3's overflow counts global-route edges over a capacity derated by 25%;
@@ -58,6 +61,13 @@ settings of commit ``2e30757`` less the kept port nets, and its layout failed
 sign-off's port buffer item on ``rst_n``. Run 12 is the derivative's layout.
 Their M6 edges lie over C1, C2 and C3 (87 of 90 in run 12, the others beside
 the queue macro and in the south strip), every one with free tracks.
+Runs 13 to 15 are release 1.4, release 1.1's function with its SRAM clocks
+gated, in release 1.1's outline, and their figures are the layout tool's.
+Run 13 was a trial with the gates driving the macros themselves, built from
+settings that were not committed, and its clock tree missed the insertion
+and skew limits. Run 14's hold ECO left six markers at a ring macro's pins,
+and run 15 is the release's layout. Their 39 M6 edges all had free tracks
+and were not traced.
 
 Records:
 
@@ -85,10 +95,13 @@ Records:
   net that a repair split, and its first sign-off.
 - ``015_release_1_3.rst``: the clean ``make signoff`` of all five layouts and
   the release run of the compact derivative, release 1.3.
+- ``016_low_power.rst``: release 1.4's three layouts, the macro gates' drive
+  and the hold ECO's routes at the ring macros.
 
-``layout.png`` is ``build/compact/flow/routed.png`` of run 12 (``make
-compact-route``), reduced to 560 pixels with ImageMagick (``convert -resize
-560x -colors 48``). ``layout_1g.png`` is ``build/grade/flow/routed.png`` of
+``layout.png`` is ``build/lp/flow/routed.png`` of run 15 (``make
+lp-route``), reduced to 560 pixels with ImageMagick (``convert -resize 560x
+-colors 48``). ``layout_compact.png`` is ``build/compact/flow/routed.png`` of
+run 12 (``make compact-route``), reduced the same way. ``layout_1g.png`` is ``build/grade/flow/routed.png`` of
 run 10 (``make grade-route``) and ``layout_850.png`` is
 ``build/eco-reset/flow/routed.png`` of run 9 (``make eco-reset``), reduced the
 same way.
