@@ -123,12 +123,12 @@ own-checks: checks route-checks scan-shift scan-shift-bad reset-x reset-x-bad eq
 # peak measured of one whole sign-off run with its children
 # (scripts/peak_memory.py, which writes each run's figure to
 # build/signoff-memory), rounded up; doc/build.rst gives the measurements.
-# Until the clean run of all six layouts has measured every run, 12 GB stands
-# on two runs that were stopped part way: release 1.4's at 8 threads had
-# reached 11.5 GB and the compact derivative's at 4 threads 7 GB.
-# SIGNOFF_MEMORY_GB leaves 8 GB of the machine's 48 GB to the system.
+# The clean build of release 1.4 measured 12.7 to 16.8 GB (GiB) for the six
+# runs on 5 threads each, the 1.0 GHz grade's the largest, so 17 GB a run and
+# two lanes. SIGNOFF_MEMORY_GB leaves 8 GB of the machine's 48 GB to the
+# system.
 SIGNOFF_FLAGS     ?= --record
-SIGNOFF_PEAK_GB   ?= 12
+SIGNOFF_PEAK_GB   ?= 17
 SIGNOFF_MEMORY_GB ?= 40
 SIGNOFF_JOBS      ?= $(shell expr $(SIGNOFF_MEMORY_GB) / $(SIGNOFF_PEAK_GB))
 SIGNOFF_THREADS   ?= $(shell expr $$(nproc) / $(SIGNOFF_JOBS))

@@ -79,6 +79,26 @@ gardiner_pa_eco,strip_triangles_per_cycle,1
 gardiner_pa_eco,synth_cells,42876
 gardiner_pa_eco,timed_endpoints,45062
 gardiner_pa_eco,wire_length_um,465337
+gardiner_pa_lp,bench_lanes,3
+gardiner_pa_lp,bench_list_cycles,1500
+gardiner_pa_lp,bench_list_triangles,1500
+gardiner_pa_lp,bench_strip_cycles,1504
+gardiner_pa_lp,bench_strip_triangles,1504
+gardiner_pa_lp,cell_area_um2,8032.59
+gardiner_pa_lp,core_area_um2,26219.2
+gardiner_pa_lp,die_area_um2,27665.5
+gardiner_pa_lp,excepted_endpoints,1140
+gardiner_pa_lp,exceptions,26
+gardiner_pa_lp,hold_slack_ns,0.014715
+gardiner_pa_lp,list_triangles_per_lane_bound,1
+gardiner_pa_lp,max_delays_ns,1.176
+gardiner_pa_lp,period_ns,1.176
+gardiner_pa_lp,power_mw,54.3556
+gardiner_pa_lp,setup_slack_ns,0.066744
+gardiner_pa_lp,strip_triangles_per_cycle,1
+gardiner_pa_lp,synth_cells,43415
+gardiner_pa_lp,timed_endpoints,45092
+gardiner_pa_lp,wire_length_um,467275
 gardiner_pa_reset_eco,bench_lanes,3
 gardiner_pa_reset_eco,bench_list_cycles,1500
 gardiner_pa_reset_eco,bench_list_triangles,1500
