@@ -10,7 +10,9 @@ Every layout of Gardiner-PA is built by make from the frozen RTL, together
 with its own checks and its sign-off. The changes of releases 1.0 and 1.1 are
 carried into patched copies of the sources, which make writes with the patch
 series of ``eco/``, and are taken as ECOs on the routed databases. The 1.0 GHz
-grade and the compact derivative are laid out anew from release 1.1's copy.
+grade and the compact derivative are laid out anew from release 1.1's copy,
+and the low-power release 1.4 from a copy of its own, release 1.1's copy with
+the patches of ``lp/``.
 The tools and the steps they run are given in ``tools/README.rst``.
 
 
@@ -24,7 +26,8 @@ environment, or from ``/opt/orfs/flow``, ``/opt/pdk`` and
 ``/opt/eda/bin/python3`` where the machine installs them, and stops at once
 with the variable's name when neither holds them.
 
-``make ci`` makes both patched copies and then runs five lanes side by side,
+``make ci`` makes the three patched copies (releases 1.0, 1.1 and 1.4) and
+then runs six lanes side by side,
 each with a pinned thread count, and ends with a line of passed and failed
 steps. The steps of each lane are given in the table and run in order.
 
@@ -52,14 +55,25 @@ Lane   Checks                Steps
                              frozen placement of lane 3
 5      compact derivative    the same steps as lane 4 with the derivative's
                              configuration, and the constraint check of both modes
+6      release 1.4           ``signoff run signoff/gardiner_pa_lp.toml --only
+                             lock,design,bench``, the check of the macro gates'
+                             enables on the workload and its must-fail copy, the
+                             flow through detailed placement with the constraint
+                             check of both modes, the equivalence of the placed
+                             netlist with release 1.4's RTL, ``signoff run --early``
+                             on the placed DEF, and the floorplan check with its
+                             must-fail inputs, against the frozen placement of lane 3
 =====  ====================  ==========================================================
 
-On a clean clone of commit ``5775ad8``, with an empty home folder, ``.ci/run``
-passed all 30 steps in 66 minutes. It ran beside the five sign-off runs of the
-clean ``make signoff``, however, and shared their cores and memory. A first
-trial at commit ``fcae713``, beside a lighter load, took 19 minutes and failed
-three steps only because three lanes made release 1.1's copy at the same
-moment, which commit ``883fe45`` cured.
+The lanes take 4, 3, 2, 2, 2 and 2 threads, 15 in all.
+
+On a fresh clone of commit ``d805164``, with an empty home folder and
+nothing else running on the machine, ``.ci/run`` passed all 39 steps in 14
+min 10 s (``runs/017_release_1_4.rst``, section 4). Lane 1, whose sign-off
+run holds the coverage and mutant checks, is the longest at 847 s. Earlier
+timings of the landing checks (66 minutes beside the clean ``make signoff`` of
+release 1.3, and 19 minutes with three failing steps) were not taken on an
+idle machine.
 
 
 ===============
@@ -83,16 +97,18 @@ Target                              Builds or checks
 ``make own-checks``                 floorplan, flow, clock tree, SLVT, scan shift, reset and
                                     equivalence checks, each with its bad-input test
 ``make signoff``                    the frozen layout, release 1.0's ECO, release 1.1's
-                                    ECO, the 1.0 GHz grade and the compact derivative
-                                    with their own checks, one after the other, then
-                                    their five whole sign-off runs with ``--record`` side
-                                    by side on ``SIGNOFF_THREADS`` threads each (3), with
-                                    logs in ``build/signoff-lanes``
+                                    ECO, the 1.0 GHz grade, the compact derivative and
+                                    release 1.4 with their own checks, one after the
+                                    other, then their six whole sign-off runs with
+                                    ``--record`` in ``SIGNOFF_JOBS`` lanes side by side
+                                    on ``SIGNOFF_THREADS`` threads each (section 3), with
+                                    logs in ``build/signoff-lanes`` and each run's peak
+                                    memory in ``build/signoff-memory``
 ``make release``                    the same sign-off runs with the release bars, after a
                                     ``make signoff`` that recorded the figures
 ``make signoff-run-NAME``           one level's whole sign-off run alone, on the layout
                                     as it is built (``frozen``, ``eco``, ``reset-eco``,
-                                    ``1g``, ``compact``)
+                                    ``1g``, ``compact``, ``lp``)
 ``make model``                      the Murphi models of the cache protocol
 ``make cases``                      the bench cases from the reference model
 ``make eco-src``                    the ECO's patched copy in ``build/eco/src``: the
@@ -159,4 +175,73 @@ Target                              Builds or checks
                                     netlist, and failing on release 1.0's RTL), its
                                     equivalence with the twice-patched RTL and its
                                     difference from release 1.0's, and both benches
+``make lp-src``                     release 1.4's copy in ``build/lp/src``: release 1.1's
+                                    copy with ``lp/rtl.patch`` and ``lp/spec.patch``, and
+                                    release 1.1's four faults rewritten to the copy
+``make lp-design``                  the copy's design file for sign-off
+``make lp-shares``                  the enable shares of every macro clock on the
+                                    workload, on release 1.1's RTL and on the copy
+``make lp-enable-check``            every bench run on the copy with a monitor that each
+                                    gate is open whenever its macro is enabled, and
+                                    ``-bad`` on a copy whose bank gate misses the fill
+                                    write, which must fail
+``make lp-route``                   release 1.4's layout: synthesis, the frozen flow's
+                                    stages with ``lp/settings.mk`` and the gates' tree
+                                    step (``lp/clock_tree.tcl``), the hold ECO on the
+                                    routes, GDS in ``build/lp/flow/final``
+``make lp-checks``                  the floorplan check against release 1.1's routed DEF,
+                                    clock tree through the gates, SLVT, scan shift,
+                                    four-state reset (RTL and routed), equivalence of
+                                    the routed netlist with the copy's RTL, the workload
+                                    run on the routed netlist and the gate report (each
+                                    gate's clock-gating setup at SS and hold at FF),
+                                    each with its must-fail input
+``make lp-views``                   release 1.4's hand-off views in ``build/lp/handoff``
+``make lp-early``                   ``signoff run --early`` on release 1.4's placed DEF
+``make signoff-lp``                 release 1.4, its own checks and its whole sign-off
+                                    run
+``make release-lp``                 release 1.4's sign-off run with the release bars
 ==================================  ====================================================
+
+
+=====================================
+3  Sign-off runs, memory and schedule
+=====================================
+
+``make signoff`` builds the six layouts and their own checks one after the
+other on ``NUM_THREADS`` threads (8), and then runs the six whole sign-offs in
+``SIGNOFF_JOBS`` lanes side by side, each lane taking its runs in turn on
+``SIGNOFF_THREADS`` threads. The number of lanes follows from memory:
+``SIGNOFF_JOBS`` is ``SIGNOFF_MEMORY_GB`` (40, which leaves 8 GB of the
+machine's 48 GB to the system) divided by ``SIGNOFF_PEAK_GB``, the largest
+peak of one run, and ``SIGNOFF_THREADS`` shares the cores among the lanes.
+``scripts/peak_memory.py`` wraps every run, adds up the resident memory of the
+run and all its processes every few seconds, and writes the peak and the time
+to ``build/signoff-memory``. Pages that several processes share are counted
+once for each, so the figure is an upper bound.
+
+The clean build of release 1.4 (``runs/017_release_1_4.rst``) measured the
+runs below, three lanes of five threads side by side on a default of 12 GB
+that two stopped runs had suggested. Sampled once a minute, the machine's
+used memory peaked at 36.4 GB while the three runs of the first round ran.
+
+=======================  ===========  ==========  ==============
+Run                      Peak (GiB)   Time (min)  Lane and order
+=======================  ===========  ==========  ==============
+release 1.4              14.9         56.7        1, first
+compact derivative       15.5         50.2        2, first
+1.0 GHz grade            16.8         50.0        3, first
+release 1.1              15.2         49.7        1, second
+release 1.0              12.7         46.5        2, second
+frozen block             14.6         38.2        3, second
+=======================  ===========  ==========  ==============
+
+The largest peak, 16.8 GiB, sets ``SIGNOFF_PEAK_GB`` to 17, so that three
+runs at their peaks (50 GiB) could not exceed the machine, and ``make
+signoff`` now runs two lanes of seven threads: the release 1.4, 1.0 GHz and
+release 1.0 runs in the first, the compact, release 1.1 and frozen runs in
+the second. From the times above the lanes would take about 153 and 138
+minutes on five threads each, and the whole build about 3 h 15 min; this
+schedule has not yet been run whole. ``make signoff SIGNOFF_PEAK_GB=13``
+gives the three lanes that the clean build ran. The build needs no swap
+space.

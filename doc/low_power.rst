@@ -411,3 +411,156 @@ pin through its gate, the SLVT share, and the floorplan check against release
 1.1's routed DEF (outline, pins, pin order, macro positions and
 orientations). The clock-gating setup check of every gate at SS and its hold
 check at FF are reported from the routed database.
+
+
+============
+8  Results
+============
+
+The figures below come from the clean ``make signoff`` of release 1.4
+(``runs/017_release_1_4.rst``): layout run 15, its own checks (``make
+lp-checks``, ``make lp-enable-check``) and its sign-off run 29, beside
+release 1.1's sign-off run 32 of the same build. Every figure that
+rests on the SRAMs' models, power, drop and every path through an SRAM, is an
+estimate.
+
+8.1  Power
+----------
+
+The following table gives sign-off's power figures for the whole workload
+run at TT, with each SRAM's 1.5 mW in the macro part and the total.
+
+==============================  ===========  ===========  ===========
+Part                            Release 1.1  Release 1.4  Change
+==============================  ===========  ===========  ===========
+total (``power_mw``)            92.04 mW     54.36 mW     -37.69 mW
+internal                        57.03 mW     19.49 mW     -37.53 mW
+switching                       4.06 mW      3.90 mW      -0.15 mW
+leakage                         2.46 mW      2.46 mW      0.00 mW
+fixed SRAM power, 19 x 1.5 mW   28.50 mW     28.50 mW     \-
+clock                           2.73 mW      2.42 mW      -0.31 mW
+sequential                      5.25 mW      5.27 mW      +0.02 mW
+combinational                   2.53 mW      2.56 mW      +0.03 mW
+macro, with the fixed power     81.53 mW     44.10 mW     -37.43 mW
+==============================  ===========  ===========  ===========
+
+The first four parts add up to the total, and so do the last four. The goal
+was at most 76.0 mW. The plan expected 54.5 mW (section 5), and sign-off
+reads 54.36 mW, 21.64 mW under the goal. The macro part falls by 37.43 mW,
+nearly all of it internal power, which holds the macros' clock pins. The plan
+expected the clock tree and gates at 2.6 mW, the registers at 5.25 mW and the
+logic at 2.55 mW; sign-off reads 2.42, 5.27 and 2.56 mW. The tree lost the 19
+buffers that fed the macros at full rate and gained twelve gates and their
+twelve buffers, which toggle their outputs only when open.
+
+8.2  Power of each macro
+------------------------
+
+The table gives each macro's power from ``power/instances.tsv`` of both runs,
+without the fixed 1.5 mW, and the share of workload cycles in which its
+clock is open (for the two-port macros, the write clock's and then the read
+clock's). With the 19 fixed 1.5 mW the sums are sign-off's macro parts.
+
+=======================  ==============  ==============  ===============
+Macro                    Release 1.1     Release 1.4     Gate open
+=======================  ==============  ==============  ===============
+bank 0 upper             2.438 mW        0.740 mW        25.8%
+bank 0 lower             2.438 mW        0.741 mW        25.8%
+bank 1 upper             2.434 mW        0.775 mW        27.5%
+bank 1 lower             2.436 mW        0.776 mW        27.5%
+bank 2 upper             2.434 mW        0.885 mW        32.2%
+bank 2 lower             2.436 mW        0.886 mW        32.2%
+bank 3 upper             2.434 mW        0.595 mW        19.7%
+bank 3 lower             2.439 mW        0.598 mW        19.7%
+bank 4 upper             2.431 mW        0.577 mW        19.0%
+bank 4 lower             2.428 mW        0.576 mW        19.0%
+bank 5 upper             2.428 mW        0.561 mW        18.4%
+bank 5 lower             2.426 mW        0.559 mW        18.4%
+bank 6 upper             2.425 mW        0.553 mW        18.2%
+bank 6 lower             2.425 mW        0.553 mW        18.2%
+bank 7 upper             2.424 mW        0.557 mW        18.4%
+bank 7 lower             2.427 mW        0.558 mW        18.4%
+ring upper               4.711 mW        0.620 mW        10.6%, 10.6%
+ring lower               4.710 mW        0.619 mW        10.6%, 10.6%
+queue                    4.712 mW        3.875 mW        81.0%, 82.4%
+all 19                   53.04 mW        15.60 mW        \-
+=======================  ==============  ==============  ===============
+
+The plan expected 8.21 mW on the banks' clock pins, 0.97 mW on the ring's and
+3.74 mW on the queue's (section 5). Sign-off's internal power of the macros,
+which holds their clock pins, reads 8.25 mW, 0.97 mW and
+3.74 mW.
+
+8.3  Gate open shares
+---------------------
+
+``make lp-enable-check`` counts, on release 1.4's RTL in the locked workload
+run, the ``clk`` edges out of scan shift at which each macro's enable and its
+gate's enable are high (4,408 edges; the 5,183 ns window of section 1.2 holds
+4,407 periods). The plan's figures are those of section
+2.2, which the monitor computed from release 1.1's signals.
+
+==================  ==============  ================  ================  =========
+Gate                Macro enabled   Gate open, plan   Gate open, RTL    Share
+==================  ==============  ================  ================  =========
+bank 0              907             1,139             1,139             25.8%
+bank 1              835             1,213             1,213             27.5%
+bank 2              871             1,421             1,421             32.2%
+bank 3              867             867               867               19.7%
+bank 4              837             837               837               19.0%
+bank 5              810             810               810               18.4%
+bank 6              801             801               801               18.2%
+bank 7              809             809               809               18.4%
+ring write          466             466               466               10.6%
+ring read           466             466               466               10.6%
+queue write         3,017           3,570             3,570             81.0%
+queue read          3,017           3,633             3,633             82.4%
+==================  ==============  ================  ================  =========
+
+Every gate opens in the cycles that the plan gave it, and no run of the
+locked testbench finds a macro enabled behind a closed gate (12 runs, 0
+misses). The copy whose bank gate misses the fill write counts 282 such
+edges (``make lp-enable-check-bad``).
+
+8.4  Clock tree and gates
+-------------------------
+
+The clock check on the extracted routes at SS reads an insertion of 261.5 to 320.7 ps (mean 274.7 ps) to the 10,234 flops and 22 SRAM clock pins, with 59.2 ps of skew, the SRAM pins at 293.3 to 320.7 ps. The gate
+report reads each gate's clock, its output and the macro pins it drives, and
+the clock-gating checks of every gate.
+
+====================================  =======  =======  ==============  =======  =======
+Gate                                  Clock    Output   Macro pins      Setup    Hold
+                                      (ps)     (ps)     (ps)            SS (ps)  FF (ps)
+====================================  =======  =======  ==============  =======  =======
+``u_banks.g_bank[0].u_clock_gate``    224.4    250.2    297.9-298.3     403.7    107.8
+``u_banks.g_bank[1].u_clock_gate``    241.4    268.4    316.1-317.0     420.2    113.6
+``u_banks.g_bank[2].u_clock_gate``    240.5    267.1    314.4-315.2     496.0    115.8
+``u_banks.g_bank[3].u_clock_gate``    234.0    258.0    305.1           485.1    126.0
+``u_banks.g_bank[4].u_clock_gate``    244.1    271.4    319.6-319.7     498.2    123.4
+``u_banks.g_bank[5].u_clock_gate``    245.0    272.4    320.4-320.7     477.4    139.1
+``u_banks.g_bank[6].u_clock_gate``    242.4    268.5    316.2-316.3     433.4    127.7
+``u_banks.g_bank[7].u_clock_gate``    241.3    267.1    314.8-314.9     464.2    157.8
+``u_fetch.u_ring_write_gate``         231.5    257.0    304.3-305.1     678.5    133.8
+``u_fetch.u_ring_read_gate``          231.4    257.3    305.2-305.9     533.5    130.6
+``u_queue.u_store_write_gate``        233.2    260.1    294.1           838.0    106.1
+``u_queue.u_store_read_gate``         233.2    259.8    293.3           645.2    112.0
+====================================  =======  =======  ==============  =======  =======
+
+The read and write clocks of each two-port macro arrive within 1.0 ps of each
+other at SS (limit 10 ps, finding 31 of the design review). The tightest
+enable, bank 0's, keeps 403.7 ps of setup at SS, about half of the 790 ps that
+section 3.2 expected of the register enables. The gates' clocks arrive 224 to
+245 ps after the port, 17 to 37 ps before the earliest flop, which accounts
+for part of the difference; the bank enables' paths were not traced further,
+since every gate keeps over 400 ps. The tightest hold at FF is 106.1 ps, at
+the queue's write gate, against the 10 ps that section 3.3 asks.
+
+8.5  Static drop
+----------------
+
+At the new power sign-off's static drop reads 1.122% (7.86 mV) on VDD and
+1.334% (9.34 mV) on VSS, both at the queue macro, against release 1.1's
+1.950% and 1.580% and the limit of 3%. The queue macro is the one SRAM whose
+clocks stay open in most cycles, and it draws 3.9 mW of the SRAMs' 15.6 mW
+besides their fixed power. Both figures are estimates on the SRAMs' power.

@@ -11,7 +11,8 @@ frozen design, for release 1.0 (the negative-delta ECO), for release 1.1 (the
 reset gates, on release 1.0), all three at 850 MHz, and for the 1.0 GHz grade
 of release 1.2 (release 1.1's function laid out again for a 1.0 ns clock), and
 for the compact derivative of release 1.3 (release 1.1's function at 850 MHz in
-a die of 23,498 um2).
+a die of 23,498 um2), and for release 1.4 (release 1.1's function with its
+SRAM clocks gated, laid out anew in release 1.1's outline).
 The three 850 MHz columns come from the clean ``make signoff`` of release 1.1
 (``runs/011_release.rst``): sign-off run 8 on layout run 7 (frozen), run 9 on
 layout run 8 (release 1.0) and run 10 on layout run 9 (release 1.1), unless a
@@ -22,6 +23,8 @@ same layouts, and its sign-off runs 13 to 15 recorded the same figures. The
 signoff`` of release 1.3 rebuilt all five layouts, and its sign-off runs 20 to
 23 read the figures of the first four columns again. The compact column comes
 from its sign-off run 24, on layout run 12 (``runs/015_release_1_3.rst``). The
+release 1.4 column comes from sign-off run 29 of the clean ``make signoff`` of
+release 1.4, on layout run 15 (``runs/017_release_1_4.rst``). The
 SRAM macros have typical-only timing and
 power models, so every path that touches an SRAM, the power and the static
 drop are estimates. Rows marked (est.) rest on those models.
@@ -37,23 +40,23 @@ extracted parasitics and 5% OCV, for the functional (func) and the scan shift
 compact derivative also keep 10 ps of hold at FF. The table gives the worst
 slack of each check.
 
-==============================  =====  ======  ==========  ===========  ===========  ============  ===========
-Check                           Mode   Corner  Frozen      Release 1.0  Release 1.1  1.0 GHz       Compact
-==============================  =====  ======  ==========  ===========  ===========  ============  ===========
-Setup, register to register     func   SS      +94.8       +25.9        +25.9        +64.0         +88.5
-Setup                           func   TT      +288.1      +288.1       +288.3       +229.1        +331.1
-Setup                           func   FF      +363.5      +363.5       +362.3       +286.8        +399.7
-Hold                            func   SS      +21.2       +21.2        +21.0        +46.2         +42.0
-Hold                            func   TT      +12.7       +12.7        +12.4        +28.5         +25.8
-Hold                            func   FF      +5.1        +5.1         +4.9         +14.1 (est.)  +15.3
-Setup                           shift  SS      +305.6      +305.6       +306.0       +298.4        +446.3
-Hold                            shift  FF      +5.1        +5.1         +4.9         +14.1 (est.)  +15.3
-Output setup (port budget)      func   SS      +150.4      +150.4       +153.7       +117.0        +151.2
-Output hold (port budget)       func   FF      +59.9       +59.9        +58.6        +53.3         +55.4
-Reset to gated outputs (bound)  func   SS      none        none         +240.0       +165.5        +249.2
-SRAM minimum period (est.)      func   SS      +1019.0     +1019.0      +1019.0      +843.0        +1019.0
-Pulse width                     func   SS      +503.6      +503.6       +503.6       +430.0        +500.0
-==============================  =====  ======  ==========  ===========  ===========  ============  ===========
+==============================  =====  ======  ==========  ===========  ===========  ============  ===========  ==============
+Check                           Mode   Corner  Frozen      Release 1.0  Release 1.1  1.0 GHz       Compact      Release 1.4
+==============================  =====  ======  ==========  ===========  ===========  ============  ===========  ==============
+Setup, register to register     func   SS      +94.8       +25.9        +25.9        +64.0         +88.5        +66.7
+Setup                           func   TT      +288.1      +288.1       +288.3       +229.1        +331.1       +307.4
+Setup                           func   FF      +363.5      +363.5       +362.3       +286.8        +399.7       +368.7
+Hold                            func   SS      +21.2       +21.2        +21.0        +46.2         +42.0        +46.3
+Hold                            func   TT      +12.7       +12.7        +12.4        +28.5         +25.8        +28.8
+Hold                            func   FF      +5.1        +5.1         +4.9         +14.1 (est.)  +15.3        +14.7 (est.)
+Setup                           shift  SS      +305.6      +305.6       +306.0       +298.4        +446.3       +397.2
+Hold                            shift  FF      +5.1        +5.1         +4.9         +14.1 (est.)  +15.3        +14.7 (est.)
+Output setup (port budget)      func   SS      +150.4      +150.4       +153.7       +117.0        +151.2       +155.3
+Output hold (port budget)       func   FF      +59.9       +59.9        +58.6        +53.3         +55.4        +56.1
+Reset to gated outputs (bound)  func   SS      none        none         +240.0       +165.5        +249.2       +243.8
+SRAM minimum period (est.)      func   SS      +1019.0     +1019.0      +1019.0      +843.0        +1019.0      +1019.0
+Pulse width                     func   SS      +503.6      +503.6       +503.6       +430.0        +500.0       +521.4
+==============================  =====  ======  ==========  ===========  ===========  ============  ===========  ==============
 
 The worst setup path of the frozen block runs from the lookup's slot state to
 the queue's write pointer, and that of both releases through the lane-3 carry
@@ -67,7 +70,12 @@ and FF it is the output ``axi_araddr[19]`` or ``axi_arlen[3]``. Its worst hold
 path at FF ends at an input of bank 6's upper SRAM, an estimate on the SRAM's
 typical view, and the worst without an SRAM is ``reg_wdata[19]`` at +15.1 ps.
 The grade's hold ECO on the routes took ``scan_in[7]`` from +8.3 ps to over
-15 ps by the layout tool's timer. Earlier issues of this note gave +372.2 ps and +420.3 ps for
+15 ps by the layout tool's timer. In release 1.4 the worst setup path at SS
+runs in the rebuilder from the chunk register into the item register, at TT
+and FF from ``axi_arready`` into the AXI unit's ARVALID register, and its
+worst hold path at FF ends at a data input of the lower prefetch buffer SRAM
+(an estimate; without an SRAM the worst at TT is ``reg_wdata[30]`` at +28.8
+ps). Earlier issues of this note gave +372.2 ps and +420.3 ps for
 setup at TT and FF, which were not sign-off's figures for the whole design.
 
 Release 1.1 gates five outputs. The table gives sign-off's output setup slack
@@ -75,21 +83,22 @@ at SS of each before and after the change, and that of the path from its reset
 to the port, counted against the bound of one clk period less the port budget.
 ``reg_ack``'s reset bound ends at its gate's reset input.
 
-==================  ===============  ===============  ======================
-Output              Release 1.0      Release 1.1      Reset to the output
-==================  ===============  ===============  ======================
-``tile_cmd_ready``  +372.6           +333.9           +431.7 (706 ps bound)
-``tri_valid``       +473.5           +445.0           +417.8 (764 ps bound)
-``axi_arvalid``     +194.2           +165.6           +240.0 (588 ps bound)
-``axi_rready``      +352.1           +326.8           +244.7 (588 ps bound)
-``reg_ack``         +5,236.3         +5,033.6         +1,127.0 to the gate
-==================  ===============  ===============  ======================
+==================  ===============  ===============  ======================  ======================
+Output              Release 1.0      Release 1.1      Reset to the output     Release 1.4, reset
+==================  ===============  ===============  ======================  ======================
+``tile_cmd_ready``  +372.6           +333.9           +431.7 (706 ps bound)   +385.5
+``tri_valid``       +473.5           +445.0           +417.8 (764 ps bound)   +433.9
+``axi_arvalid``     +194.2           +165.6           +240.0 (588 ps bound)   +243.8
+``axi_rready``      +352.1           +326.8           +244.7 (588 ps bound)   +277.7
+``reg_ack``         +5,236.3         +5,033.6         +1,127.0 to the gate    not read
+==================  ===============  ===============  ======================  ======================
 
 In the 1.0 GHz grade the bounds are 600 ps for ``tile_cmd_ready``, 650 ps for
 ``tri_valid`` and 500 ps for the AXI outputs, counted as above. Sign-off reads
 +298.4, +246.6, +165.5 and +171.9 ps on them at SS. The compact derivative keeps
 release 1.1's bounds, and sign-off reads +345.9, +342.0, +291.2 and +249.2 ps on
-them at SS.
+them at SS. Release 1.4 keeps them too, and the last column gives its reset
+paths at SS; its output setup figures were not read per output.
 
 
 ===============
@@ -99,21 +108,23 @@ them at SS.
 The block's ``clk`` tree must reach every flop and SRAM clock pin within 350 ps
 with at most 80 ps of skew. The table gives the sign-off figures at SS and the
 project's own check (``make check-clock``, ``make check-eco-clock``, ``make
-check-reset-eco-clock``, ``make grade-checks`` and ``make compact-checks``) on
-the extracted routes at SS.
+check-reset-eco-clock``, ``make grade-checks``, ``make compact-checks`` and
+``make lp-checks``) on the extracted routes at SS. In release 1.4 the own
+check reaches the SRAM clock pins through their gates (293 to 321 ps), and
+they set its latest arrival and most of its skew.
 
-================================  =============  ==============  ==============  ==============  ==============  ==============
-Figure                            Limit          Frozen          Release 1.0     Release 1.1     1.0 GHz         Compact
-================================  =============  ==============  ==============  ==============  ==============  ==============
-Insertion, own check              <= 350 ps      274 to 308 ps   274 to 308 ps   274 to 308 ps   259 to 293 ps   257 to 292 ps
-Skew, own check                   <= 80 ps       33.1 ps         33.1 ps         33.1 ps         33.4 ps         35.0 ps
-Mean arrival, sign-off            <= 350 ps      263 ps          263 ps          263 ps          252 ps          246 ps
-Skew, sign-off                    <= 80 ps       33 ps           33 ps           33 ps           33 ps           34 ps
-Skew at port registers, clk       <= 58.8 ps,    20.2 ps         20.2 ps         20.2 ps         20.2 ps         17.6 ps
+================================  =============  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                            Limit          Frozen          Release 1.0     Release 1.1     1.0 GHz         Compact         Release 1.4
+================================  =============  ==============  ==============  ==============  ==============  ==============  ==============
+Insertion, own check              <= 350 ps      274 to 308 ps   274 to 308 ps   274 to 308 ps   259 to 293 ps   257 to 292 ps   262 to 321 ps
+Skew, own check                   <= 80 ps       33.1 ps         33.1 ps         33.1 ps         33.4 ps         35.0 ps         59.2 ps
+Mean arrival, sign-off            <= 350 ps      263 ps          263 ps          263 ps          252 ps          246 ps          250 ps
+Skew, sign-off                    <= 80 ps       33 ps           33 ps           33 ps           33 ps           34 ps           28 ps
+Skew at port registers, clk       <= 58.8 ps,    20.2 ps         20.2 ps         20.2 ps         20.2 ps         17.6 ps         18.1 ps
                                   50 ps at
                                   1.0 GHz
-Clock slew at the sinks, TT       <= 60 ps       29.9 ps         29.9 ps         30.0 ps         32.3 ps         32.2 ps
-================================  =============  ==============  ==============  ==============  ==============  ==============
+Clock slew at the sinks, TT       <= 60 ps       29.9 ps         29.9 ps         30.0 ps         32.3 ps         32.2 ps         29.6 ps
+================================  =============  ==============  ==============  ==============  ==============  ==============  ==============
 
 
 ======================
@@ -124,18 +135,19 @@ Power and drop are taken at TT on the sustained workload, with every SRAM at
 the power its Liberty states plus 1.5 mW, or 1.77 mW in the 1.0 GHz grade. The
 static drop limit is 3% of 0.70 V on each rail, from the block's M9 pins.
 
-================================  ==================  ==================  ==================  ==================  ==================
-Figure                            Frozen              Release 1.0         Release 1.1         1.0 GHz             Compact
-================================  ==================  ==================  ==================  ==================  ==================
-Block power (est.)                92.04 mW            92.04 mW            92.04 mW            107.89 mW           91.91 mW
-SRAM power (est.)                 81.5 mW             81.5 mW             81.5 mW             95.5 mW             81.5 mW
-Static drop, VDD (est.)           1.950% (13.7 mV)    1.950% (13.7 mV)    1.950% (13.7 mV)    2.284% (16.0 mV)    2.315% (16.2 mV)
-Static drop, VSS (est.)           1.580% (11.1 mV)    1.580% (11.1 mV)    1.580% (11.1 mV)    1.844% (12.9 mV)    2.192% (15.3 mV)
-================================  ==================  ==================  ==================  ==================  ==================
+================================  ==================  ==================  ==================  ==================  ==================  ==================
+Figure                            Frozen              Release 1.0         Release 1.1         1.0 GHz             Compact             Release 1.4
+================================  ==================  ==================  ==================  ==================  ==================  ==================
+Block power (est.)                92.04 mW            92.04 mW            92.04 mW            107.89 mW           91.91 mW            54.36 mW
+SRAM power (est.)                 81.5 mW             81.5 mW             81.5 mW             95.5 mW             81.5 mW             44.1 mW
+Static drop, VDD (est.)           1.950% (13.7 mV)    1.950% (13.7 mV)    1.950% (13.7 mV)    2.284% (16.0 mV)    2.315% (16.2 mV)    1.122% (7.9 mV)
+Static drop, VSS (est.)           1.580% (11.1 mV)    1.580% (11.1 mV)    1.580% (11.1 mV)    1.844% (12.9 mV)    2.192% (15.3 mV)    1.334% (9.3 mV)
+================================  ==================  ==================  ==================  ==================  ==================  ==================
 
 The worst VDD node lies at bank 5's lower macro and the worst VSS node at bank
 2's lower macro in the first four layouts, and at bank 2's and bank 3's upper
-macros in the compact derivative. A 10% rise of block power would keep both
+macros in the compact derivative. In release 1.4 both lie at the queue macro,
+the one SRAM whose clocks stay open in most cycles. A 10% rise of block power would keep both
 rails of the 850 MHz layouts under 2.2%, and those of the 1.0 GHz grade and the
 compact derivative under 2.6%.
 
@@ -147,24 +159,26 @@ compact derivative under 2.6%.
 Slew and capacitance are held to Liberty's limits (0.32 ns, 23.04 fF at the
 worst pins) in both modes at every corner. The table gives the worst pin.
 
-================================  ==================  ==================  ==================  ==================  ==================
-Figure                            Frozen              Release 1.0         Release 1.1         1.0 GHz             Compact
-================================  ==================  ==================  ==================  ==================  ==================
-Worst slew, SS                    222 ps              222 ps              222 ps              295 ps              272 ps
-Worst capacitance, SS             7.14 fF             7.14 fF             7.14 fF             12.87 fF            11.99 fF
-Router markers                    0                   0                   0                   0                   0
-DRC, judged markers               0                   0                   0                   0                   0
-LVS                               pass                pass                pass                pass                pass
-================================  ==================  ==================  ==================  ==================  ==================
+================================  ==================  ==================  ==================  ==================  ==================  ==================
+Figure                            Frozen              Release 1.0         Release 1.1         1.0 GHz             Compact             Release 1.4
+================================  ==================  ==================  ==================  ==================  ==================  ==================
+Worst slew, SS                    222 ps              222 ps              222 ps              295 ps              272 ps              308 ps
+Worst capacitance, SS             7.14 fF             7.14 fF             7.14 fF             12.87 fF            11.99 fF            13.49 fF
+Router markers                    0                   0                   0                   0                   0                   0
+DRC, judged markers               0                   0                   0                   0                   0                   0
+LVS                               pass                pass                pass                pass                pass                pass
+================================  ==================  ==================  ==================  ==================  ==================  ==================
 
 The 1.0 GHz grade's worst slew and capacitance lie on a hold buffer
 (``hold13027``) that drives 12.87 fF, within the limits of 320 ps and 23.04 fF,
-and so do the compact derivative's (``hold7305`` and ``hold7270``).
+and so do the compact derivative's (``hold7305`` and ``hold7270``) and release
+1.4's (``hold12150``, 308 ps and 13.49 fF).
 
 Sign-off ran the kit's DRC deck on 59 of the die's 294 windows. It did not
 judge 28,152 markers on the frozen block and 28,158 on each release, of 14
 rules that stock blocks also break, and 28,324 of 15 such rules on the 1.0 GHz
 grade. On the compact derivative's smaller die it ran on 50 of 247 windows and
-did not judge 24,853 markers of 15 such rules. Its LVS
+did not judge 24,853 markers of 15 such rules. On release 1.4 it ran on 59 of
+294 windows and did not judge 27,693 markers of 14 such rules. Its LVS
 traces the GDS's metal and vias to the cells' pins without device extraction,
 since the kit has no LVS deck. The SRAMs are black boxes to both.

@@ -10,11 +10,11 @@ Every release of Gardiner-PA is built by make from the RTL frozen at commit
 ``b7bde4d``. The patch series of ``eco/`` carry the changes of each later
 release into a copy of the sources. The 850 MHz block's outline is a core of
 198.18 x 132.30 um in a die of 202.50 x 136.62 um (27,665.55 um2), which the
-frozen block, releases 1.0 and 1.1 and the 1.0 GHz grade keep. The compact
+frozen block, releases 1.0, 1.1 and 1.4 and the 1.0 GHz grade keep. The compact
 derivative of release 1.3 has a die of its own.
 
 Each release is recorded in ``runs/`` as it was built, and the figures of all
-five layouts are compared with the targets in section 2 of the README.
+six layouts are compared with the targets in section 2 of the README.
 
 
 ================
@@ -149,3 +149,80 @@ Release 1.3 is commit ``9452a84``. Later commits add the must-fail runs of the
 derivative's clock, threshold and scan checks, which were run on the same
 layout in the working tree. They also make both patched copies once before
 the CI lanes, and otherwise change documents and ``runs/`` only.
+
+
+===============
+6  Release 1.4
+===============
+
+6.1  Design
+-----------
+
+Release 1.4 is release 1.1 with the clocks of its 19 SRAMs gated: twelve
+clock gates behind the ``clock_gate`` wrapper, one for each bank of two cache
+macros and one for each clock of the two-port macros, opened from registers
+one cycle ahead of the macros' enables (``lp/rtl.patch``). It is built by make
+from a copy of its own, release 1.1's twice-patched copy with the patches of
+``lp/``, and laid out anew at 850 MHz in release 1.1's outline, pins, pin
+order and SRAM places (layout run 15, ``doc/low_power.rst``,
+``runs/016_low_power.rst``). Its block power on the workload is 54.36 mW
+against release 1.1's 92.04 mW and the limit of 76 mW, an estimate on the
+SRAMs' models.
+
+The plan was written from measured enable shares and given with the
+requirements alone to a reviewer before the RTL patch; findings 31 to 39 of
+``doc/design_review.rst`` corrected it, and came back while the first trial
+layout (run 13) was being built. The hand-off views are built by ``make
+lp-views`` into ``build/lp/handoff``.
+
+6.2  Clean build
+----------------
+
+The clean build ran in a fresh clone at commit ``90f555d`` on a machine that
+had just been replaced, with an empty ``build/`` folder and no swap space.
+``make -k signoff NUM_THREADS=8`` rebuilt the frozen layout (run 7), the
+release 1.0 ECO (run 8), the release 1.1 ECO (run 9), the 1.0 GHz grade (run
+10), the compact derivative (run 12) and release 1.4 (run 15) with the
+figures of their earlier builds, ran every own check on the six routed
+databases, and then ran the six sign-offs in three lanes of five threads. All
+six gave SIGNOFF PASS (sign-off runs 29 to 34 of
+``runs/017_release_1_4.rst``).
+
+=====  ====================================  ======  ======  ============================
+Run    Configuration                         Layout  Passed  Not applicable
+=====  ====================================  ======  ======  ============================
+29     ``signoff/gardiner_pa_lp.toml``       run 15  30      antenna, rebuilt, levels,
+                                                             record
+30     ``signoff/gardiner_pa_compact.toml``  run 12  30      antenna, rebuilt, levels,
+                                                             record
+31     ``signoff/gardiner_pa_1g.toml``       run 10  30      antenna, rebuilt, levels,
+                                                             record
+32     release 1.1's ECO                     run 9   30      antenna, rebuilt, levels,
+                                                             record
+33     release 1.0's ECO                     run 8   30      antenna, rebuilt, levels,
+                                                             record
+34     ``signoff/gardiner_pa.toml``          run 7   28      frozen, antenna, rebuilt,
+                                                             levels, faults, record
+=====  ====================================  ======  ======  ============================
+
+The checks that passed in run 29 include frozen (release 1.1's ports, pins,
+pin order and outline unchanged), the power goal (54.356 mW against at most
+76), the equivalence of the routed netlist with its synthesis, the rtl check
+against release 1.4's RTL, the three faults of the gates and release 1.1's
+four faults. Run 29 added release 1.4's 20 rows to ``runs/signoff.csv``, and
+the other five runs left their rows as they were.
+
+The whole call took 2 h 26 min: 39 minutes for the layouts and their checks
+on 8 threads, and 106 minutes for the sign-offs. Each run's peak memory, 12.7
+to 16.8 GiB, now sets the default schedule of two lanes (``doc/build.rst``,
+section 3).
+
+6.3  Release run
+----------------
+
+After the clean build, ``signoff run --release`` passed with nothing open on
+release 1.4 (sign-off run 35, 31 passed, its record check comparing 22
+figures with those of run 29), at commit ``d805164``, which adds the sign-off
+memory default and documents to the commit of the clean build. The release
+runs of the other five levels were not repeated; their layouts are those of
+their earlier release runs (sign-off runs 6, 12, 11, 17 and 25).

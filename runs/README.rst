@@ -97,6 +97,9 @@ Records:
   the release run of the compact derivative, release 1.3.
 - ``016_low_power.rst``: release 1.4's three layouts, the macro gates' drive
   and the hold ECO's routes at the ring macros.
+- ``017_release_1_4.rst``: the clean ``make signoff`` of all six layouts on a
+  new machine, each run's peak memory, the idle timing of ``.ci/run`` and the
+  release run of release 1.4.
 
 ``layout.png`` is ``build/lp/flow/routed.png`` of run 15 (``make
 lp-route``), reduced to 560 pixels with ImageMagick (``convert -resize 560x
