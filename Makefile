@@ -124,11 +124,12 @@ own-checks: checks route-checks scan-shift scan-shift-bad reset-x reset-x-bad eq
 # (scripts/peak_memory.py, which writes each run's figure to
 # build/signoff-memory), rounded up; doc/build.rst gives the measurements.
 # The clean build of release 1.4 measured 12.7 to 16.8 GB (GiB) for the six
-# runs on 5 threads each, the 1.0 GHz grade's the largest, so 17 GB a run and
-# two lanes. SIGNOFF_MEMORY_GB leaves 8 GB of the machine's 48 GB to the
-# system.
+# runs on 5 threads each, and a run's peak grows with its threads: on the 7
+# threads of two lanes the 1.0 GHz grade's run, the largest, reached 19.5 GB,
+# so 20 GB a run and two lanes. SIGNOFF_MEMORY_GB leaves 8 GB of the
+# machine's 48 GB to the system.
 SIGNOFF_FLAGS     ?= --record
-SIGNOFF_PEAK_GB   ?= 17
+SIGNOFF_PEAK_GB   ?= 20
 SIGNOFF_MEMORY_GB ?= 40
 SIGNOFF_JOBS      ?= $(shell expr $(SIGNOFF_MEMORY_GB) / $(SIGNOFF_PEAK_GB))
 SIGNOFF_THREADS   ?= $(shell expr $$(nproc) / $(SIGNOFF_JOBS))

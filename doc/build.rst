@@ -236,12 +236,25 @@ release 1.0              12.7         46.5        2, second
 frozen block             14.6         38.2        3, second
 =======================  ===========  ==========  ==============
 
-The largest peak, 16.8 GiB, sets ``SIGNOFF_PEAK_GB`` to 17, so that three
-runs at their peaks (50 GiB) could not exceed the machine, and ``make
-signoff`` now runs two lanes of seven threads: the release 1.4, 1.0 GHz and
-release 1.0 runs in the first, the compact, release 1.1 and frozen runs in
-the second. From the times above the lanes would take about 153 and 138
-minutes on five threads each, and the whole build about 3 h 15 min; this
+Three runs at these peaks (up to 50 GiB) could exceed the machine, so
+``make signoff`` now runs two lanes of seven threads: the release 1.4, 1.0 GHz
+and release 1.0 runs in the first, the compact, release 1.1 and frozen runs
+in the second. A run's peak grows with its threads (the release run of
+release 1.4 reached 21.7 GiB on 15 threads), so the two largest runs were
+measured side by side on seven threads each, as the first round of the
+two-lane schedule would run them.
+
+=======================  ===========  ==========
+Run, 7 threads           Peak (GiB)   Time (min)
+=======================  ===========  ==========
+1.0 GHz grade            19.5         38.3
+compact derivative       18.7         35.8
+=======================  ===========  ==========
+
+The machine's used memory peaked at 37.8 GB in the third minute, while both
+runs compiled their simulations. The largest peak, 19.5 GiB, sets
+``SIGNOFF_PEAK_GB`` to 20 and so two lanes. At about 38 minutes a run, the
+lanes would take about two hours, and the whole build about 2 h 40 min; this
 schedule has not yet been run whole. ``make signoff SIGNOFF_PEAK_GB=13``
-gives the three lanes that the clean build ran. The build needs no swap
-space.
+gives the three lanes of five threads that the clean build ran. The build
+needs no swap space.

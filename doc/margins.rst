@@ -179,6 +179,9 @@ judge 28,152 markers on the frozen block and 28,158 on each release, of 14
 rules that stock blocks also break, and 28,324 of 15 such rules on the 1.0 GHz
 grade. On the compact derivative's smaller die it ran on 50 of 247 windows and
 did not judge 24,853 markers of 15 such rules. On release 1.4 it ran on 59 of
-294 windows and did not judge 27,693 markers of 14 such rules. Its LVS
+294 windows and did not judge 27,693 markers of 14 such rules, and a run of
+the DRC group alone with the seed 1 drew 59 other windows, which may overlap
+the first, and judged no marker there (29,074 markers of 13 such rules not
+judged). Its LVS
 traces the GDS's metal and vias to the cells' pins without device extraction,
 since the kit has no LVS deck. The SRAMs are black boxes to both.

@@ -214,8 +214,8 @@ the other five runs left their rows as they were.
 
 The whole call took 2 h 26 min: 39 minutes for the layouts and their checks
 on 8 threads, and 106 minutes for the sign-offs. Each run's peak memory, 12.7
-to 16.8 GiB, now sets the default schedule of two lanes (``doc/build.rst``,
-section 3).
+to 16.8 GiB on five threads and up to 19.5 GiB on seven, now sets the default
+schedule of two lanes (``doc/build.rst``, section 3).
 
 6.3  Release run
 ----------------

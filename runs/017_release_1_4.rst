@@ -40,8 +40,14 @@ The lanes followed from a provisional ``SIGNOFF_PEAK_GB`` of 12. Each run's
 peak is ``scripts/peak_memory.py``'s, the sum of the resident memory of the
 run's processes, which counts shared pages more than once; the 36.4 GB is the
 machine's used memory, sampled once a minute, at 01:45 during the first round.
-The default is now 17 GB a run, from the largest peak, which gives two lanes
-of seven threads (``doc/build.rst``, section 3).
+A run's peak grows with its threads. After the release run, the two largest
+runs were measured side by side on seven threads each, as the first round of
+two lanes would run them, without ``--record`` and into folders of their
+own: the 1.0 GHz grade's reached 19.5 GiB in 38.3 minutes and the compact
+derivative's 18.7 GiB in 35.8 minutes, both SIGNOFF PASS, and the machine's
+used memory peaked at 37.8 GB. The default is now 20 GB a run, which gives
+two lanes of seven threads (``doc/build.rst``, section 3); the whole build has
+not been run on it.
 
 2  Layouts
 ==========
@@ -171,3 +177,7 @@ and SPEF views at SS, TT and FF and both modes' SDC into
 ``build/lp/handoff``. Its view logs carry the same warning as the other
 layouts' (``LPN-0006``, exceptions with ``-to`` or ``-through`` left out of
 the Liberty views).
+
+The DRC group alone was run again on the same layout with ``--seed 1 -j 8``,
+another draw of 59 of the 294 windows, which may overlap the first. It passed
+with no judged marker and left 29,074 markers of 13 stock rules unjudged.
