@@ -18,6 +18,8 @@ SIGNOFF_TIMING        = build/signoff-timing
 export NUM_THREADS
 LOGS                  = $(FLOW_BUILD)/logs
 
+include flow/checks/route_markers.mk
+
 .PHONY: FORCE
 
 # $(call inputs,FILES,WORDS)
@@ -68,16 +70,17 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/2_1_floorplan.inputs
 	$(call timed,floorplan,$(call place_and_route,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log),$(LOGS)/2_1_floorplan.log)
 
 # A stage runs flow/SCRIPT.tcl, or the script that GRADE_SCRIPT_SCRIPT names
-# in a speed grade's settings.
+# in a speed grade's settings. CHECK is a recipe line run after the stage.
 stage_script = $(or $(GRADE_SCRIPT_$(1)),flow/$(1).tcl)
 
-# $(call stage,NAME,SCRIPT,PREVIOUS,SETTINGS[,MORE FILES])
+# $(call stage,NAME,SCRIPT,PREVIOUS,SETTINGS[,MORE FILES[,CHECK]])
 define stage
 $(FLOW_RESULTS)/$(1).inputs: $(FLOW_RESULTS)/$(3).odb FORCE
 	$$(call inputs,$(FLOW_RESULTS)/$(3).odb $(call stage_script,$(2)) flow/libraries.tcl $(SDC_FUNC) $(5),$(4))
 
 $(FLOW_RESULTS)/$(1).odb: $(FLOW_RESULTS)/$(1).inputs
 	$$(call timed,$(2),$$(call place_and_route,$(call stage_script,$(2)),$(LOGS)/$(1).log),$(LOGS)/$(1).log)
+	$(6)
 endef
 
 $(eval $(call stage,2_2_scan_swap,scan_swap,2_1_floorplan,))
@@ -158,13 +161,20 @@ $(eval $(call stage,5_1_global_route,global_route,4_4_spares,\
     $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(MACRO_EDGE_VIA_LAYER) $(MACRO_EDGE_STRIP),\
     flow/corners.tcl flow/summary.tcl))
 
+# The detailed route stops on a marker in its own report, and the finish on
+# one left by the hold ECO's route or found by the check after fill.
+DETAIL_ROUTE_STOP = @$(call route_markers_stop,$(FLOW_RESULTS)/5_2_detail_route.odb,\
+                    $(call detail_route_markers,$(FLOW_BUILD)))
+FINISH_STOP       = @$(call route_markers_stop,$(FLOW_RESULTS)/5_3_finish.odb,\
+                    $(call finish_route_markers,$(FLOW_BUILD)))
+
 $(eval $(call stage,5_2_detail_route,detail_route,5_1_global_route,\
     $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_TRUNK_LAYERS) $(DETAIL_ROUTE_ITERATIONS) \
     $(MACRO_EDGE_VIA_LAYER),\
-    flow/corners.tcl))
+    flow/corners.tcl,$$(DETAIL_ROUTE_STOP)))
 
 $(eval $(call stage,5_3_finish,finish,5_2_detail_route,$(FILL_CELLS) $(HOLD_ECO_MARGIN) $(HOLD_ECO_SETUP_FLOOR) \
-    $(HOLD_ECO_CELL) $(HOLD_ECO_ROUNDS) $(HOLD_ECO_EDGE_STRIPS),flow/corners.tcl flow/summary.tcl))
+    $(HOLD_ECO_CELL) $(HOLD_ECO_ROUNDS) $(HOLD_ECO_EDGE_STRIPS),flow/corners.tcl flow/summary.tcl,$$(FINISH_STOP)))
 
 # ----------------------------------------------------------------------------
 # Stream
@@ -328,6 +338,7 @@ $(ECO_DB): $(ECO_RESULTS)/6_1_eco.inputs
 	$(call timed,eco,ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) FLOW_REPORTS=$(ECO_REPORTS) \
 	    ECO_FINAL=$(ECO_FINAL) FROZEN_DB=$(FLOW_RESULTS)/5_3_finish.odb ECO_PLAN=$(ECO_PLAN) \
 	    $(call place_and_route,flow/eco.tcl,$(ECO_LOGS)/6_1_eco.log),$(ECO_LOGS)/6_1_eco.log)
+	@$(call route_markers_stop,$@,$(ECO_ROUTE_MARKERS))
 	@grep "^eco: [0-9]\|^eco: round\|^eco: spare" $(ECO_LOGS)/6_1_eco.log
 
 # ---------------------------------------------------------------- stream

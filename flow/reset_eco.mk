@@ -52,6 +52,7 @@ $(RESET_ECO_DB): $(RESET_ECO_RESULTS)/6_1_reset_eco.inputs
 	    FLOW_REPORTS=$(RESET_ECO_REPORTS) RESET_ECO_FINAL=$(RESET_ECO_FINAL) RESET_ECO_START_DB=$(ECO_DB) \
 	    RESET_ECO_SDC=$(RESET_ECO_SDC_FUNC) \
 	    $(call place_and_route,flow/reset_eco.tcl,$(RESET_ECO_LOGS)/6_1_reset_eco.log),$(RESET_ECO_LOGS)/6_1_reset_eco.log)
+	@$(call route_markers_stop,$@,$(RESET_ECO_ROUTE_MARKERS))
 	@grep "^reset eco: gate\|^reset eco: [0-9]\| slack " $(RESET_ECO_LOGS)/6_1_reset_eco.log
 
 # ---------------------------------------------------------------- stream and picture
