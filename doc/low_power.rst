@@ -551,10 +551,9 @@ The read and write clocks of each two-port macro arrive within 1.0 ps of each
 other at SS (limit 10 ps, finding 31 of the design review). The tightest
 enable, bank 0's, keeps 403.7 ps of setup at SS, about half of the 790 ps that
 section 3.2 expected of the register enables. The gates' clocks arrive 224 to
-245 ps after the port, 17 to 37 ps before the earliest flop, which accounts
-for part of the difference; the bank enables' paths were not traced further,
-since every gate keeps over 400 ps. The tightest hold at FF is 106.1 ps, at
-the queue's write gate, against the 10 ps that section 3.3 asks.
+245 ps after the port, 17 to 37 ps before the earliest flop. Section 8.7
+traces the bank enables' paths. The tightest hold at FF is 106.1 ps, at the
+queue's write gate, against the 10 ps that section 3.3 asks.
 
 8.5  Static drop
 ----------------
@@ -564,3 +563,178 @@ At the new power sign-off's static drop reads 1.122% (7.86 mV) on VDD and
 1.950% and 1.580% and the limit of 3%. The queue macro is the one SRAM whose
 clocks stay open in most cycles, and it draws 3.9 mW of the SRAMs' 15.6 mW
 besides their fixed power. Both figures are estimates on the SRAMs' power.
+
+
+8.6  Global-route edges over capacity
+-------------------------------------
+
+Global routing of layout run 15 ended with 39 gcell edges one track over the
+capacity derated by 25%, all on M6 and all with free tracks, and detailed
+routing left no marker. ``lp/layout_trace.tcl`` read the congestion report of
+that route together with the guides, the power grid and the netlist of the
+stage's database (``5_1_global_route.odb``). It classed each net that the
+report lists at an edge by its driver and loads, walking back through repair
+buffers. The report lists 270 nets at the 39 edges, 202 of them distinct.
+
+The gcells are 0.57 um square, so an M6 edge holds 8 or 9 tracks and 6 after
+the derate. Every edge lies within 1.5 um of the vertical edge of a macro, and
+38 of them lie on the first to third gcell boundary over the macro. Over the
+macros M6 is the only horizontal routing layer, because M1 to M4 are blocked
+there and M5 and M7 run north and south. A net that crosses a macro east or
+west must therefore be on M6 by the macro's edge, where it shares the 6
+tracks with the nets that leave the pins on that edge. The following table
+groups the edges by place. A net that crosses several edges is counted at
+each.
+
+=================================  =====  ==============  ==============  =====  ==========================================
+Place                              Edges  x (um)          y (um)          Nets   Nets listed, by kind
+=================================  =====  ==============  ==============  =====  ==========================================
+C2 west edge, banks 0 to 2 high    18     104.88 to       53.58 to        123    79 bank read data (68 of bank 2),
+                                          106.59          91.20                  30 crossbar selects from channel A,
+                                                                                 5 AXI read address, 6 fill and ring
+                                                                                 write data, 3 others
+C3 east edge, banks 4 and 5 low    12     137.37 to       55.86 to        84     28 bank read data, 16 AXI read address,
+                                          138.51          76.38                  14 crossbar, 10 fill write data,
+                                                                                 9 queue head to the bank compares,
+                                                                                 7 others
+C4 west edge, banks 5 and 6        2      152.76 to       82.65 to        16     14 crossbar selects to the lane
+                                          153.90          83.22                  registers, gated clock and chip
+                                                                                 enable of bank 5
+queue macro, both edges            4      117.42 to       25.08 to        28     25 lookup, 3 other logic
+                                          125.97          27.36
+high ring macro, west edge         3      41.04 to        111.72 to       19     9 ring write data, 8 decoder,
+                                          41.61           117.42                 2 decoder clock
+=================================  =====  ==============  ==============  =====  ==========================================
+
+The bank read data set most of the overflow, with 107 of the 270 nets listed.
+Twelve of the 18 edges at C2 lie between y 84.36 and 91.20 um, along the read
+pins of the high macro of bank 2 (y 83.2 to 92.3 um). Its read nets rise to
+M6 at the pins and are joined there by the read nets of the low macro of bank
+2, which come across channel A. The crossbar select cells that the placer put
+in channel A (x 98 to 103 um) drive their next level in channel B, which adds
+30 nets at C2 and 14 at C3. The next largest group is the read address of the
+AXI unit, 17 nets whose registers stand in the west (x 10 to 26 um, y 60 to
+80 um) and which cross the whole cluster to the address pins on the north
+edge at x 144 to 185 um. The bank fields of the queue head reach the bank
+compares in channel B across C3, and the fill write data reach the write pins
+of the macros.
+
+The power grid sets one edge. Only one of the 39 edge rows meets an M6 strap
+pair (x 104.88 um, y 61.56 to 62.13 um), where the derated capacity falls from
+6 to 3 tracks, and the M5 and M7 straps take no M6 track. The clock trunk rule
+adds to one edge, at the high ring macro (y 111.72 to 112.29 um), where 5 nets
+fill 7 tracks because the gated clock trunk of the decoder
+(``clknet_0_u_decoder__01436_``) has double spacing. At C4 the report also
+lists the gated clock and the chip enable of bank 5, which reach the macro
+pins on M4 in the same gcells. Four edges read a usage equal to their capacity
+(7 or 9 tracks), and the router still counts each of them one track over.
+
+No edge lies inside the corner of the register file (x 0 to 60 um, y 0 to
+80 um). The nearest are the three at the high ring macro, 31.7 um north of
+it. Of the 270 nets listed, 24 start inside the corner: 21 from the AXI
+address registers and 3 from two cells of top-level logic beside the fill
+engine (x 33 to 35 um, y 39 to 43 um) that drive the bank compares. Inside the
+corner the busiest M6 edge carries 6 nets (x 45.60 um, y 17.10 to 17.67 um).
+Of its 14,805 M6 edges, 19 carry 6 nets and 159 carry 5, so M6 in the corner
+reaches its derated capacity at 19 edges and exceeds it at none.
+
+The count of edges moves between routes of the same database. The trace
+script routed the stored database again on four threads and ended with 22
+edges at the same kinds of place: 12 at the west edge of C2, 4 at the east
+edge of C3 (one of them at bank 6), 4 at the ring macro and 2 at the queue
+macro, none in the corner. A change to the layout is therefore better judged
+by where its edges lie than by their number. The detailed routes on M6 at
+these edges were not examined, since detailed routing closed with no marker.
+
+8.7  Enable timing of the bank gates
+------------------------------------
+
+The bank gates' enables keep 403.7 to 498.2 ps of setup at SS in the gate
+report (section 8.4), against the 790 ps that section 3.2 expected. The paths
+were traced by ``lp/layout_trace.tcl`` on the routed database of layout run 15
+(``5_3_finish.odb``), extracted as the gate report extracts it, with the
+release's SDC at SS. The same trace with the SS parasitics of sign-off run 29
+reads 408.2 ps at bank 0, and the timing of that run reads 408.1 ps.
+
+The worst path of all eight bank gates starts at ``u_axi.rvalid_q``, the
+read-valid register of the AXI unit at the north edge, and passes through the
+fill write term of the enable, not through the queue head registers that the
+plan counted. The fill write valid is not a register, as section 2.2 took it
+to be. It is the AND of ``rvalid_q``, ``rready_seen_q`` and the read ID
+compare (``rid_q`` equal to 1), made in the AXI unit, and one net carries it
+to the bank logic of both channels. The following table gives the path of
+bank 0 as the timer reports it, with the 5% derate.
+
+============================================  =======================  ============  ======  ======  ========
+Pin                                           Cell                     x, y (um)     Wire    Cell    Arrival
+                                                                                     (ps)    (ps)    (ps)
+============================================  =======================  ============  ======  ======  ========
+``u_axi.rvalid_q$_DFF_P_/CLK``                seven tree buffers       135.9, 132.2  \-      \-      283.2
+``u_axi.rvalid_q$_DFF_P_/QN``                 ``SDFHx1_ASAP7_75t_R``   135.9, 132.2  \-      106.6   389.8
+``_6631_/Y``                                  ``NOR2x1_ASAP7_75t_R``   136.2, 131.6  0.1     28.8    418.7
+``_6633_/Y``                                  ``AND3x1_ASAP7_75t_L``   135.8, 130.8  0.1     38.3    457.2
+``rebuffer571/Y``                             ``INVx3_ASAP7_75t_R``    136.1, 130.8  0.1     28.8    486.0
+``rebuffer572/Y``                             ``BUFx3_ASAP7_75t_R``    140.9, 69.8   6.6     65.4    558.0
+``u_banks._0284_/Y``                          ``OR3x1_ASAP7_75t_R``    98.5, 61.7    10.1    78.8    646.9
+``rebuffer1074/Y``                            ``INVx1_ASAP7_75t_R``    99.2, 60.1    0.3     26.3    673.5
+``rebuffer1075/Y``                            ``INVx1_ASAP7_75t_R``    99.7, 59.8    0.1     48.4    722.0
+``rebuffer1077/Y``                            ``INVx1_ASAP7_75t_R``    100.8, 59.0   0.3     83.8    806.1
+``u_banks.g_bank[0].u_clock_gate._03_/Y``     ``AO21x1_ASAP7_75t_R``   101.4, 57.6   0.3     45.7    852.1
+``u_banks.g_bank[0].u_clock_gate._04_/Y``     ``AO221x1_ASAP7_75t_R``  102.0, 57.9   0.0     35.3    887.5
+``u_banks.g_bank[0].u_clock_gate.u_icg/ENA``  ``ICGx2_ASAP7_75t_L``    97.9, 61.2    0.2     \-      887.7
+============================================  =======================  ============  ======  ======  ========
+
+The NOR and the AND decode the fill beat (67.4 ps). The inverter and the
+buffer carry it 65.8 um south to channel B and 55.2 um west across both
+channels, to nine loads in the bank logic and the fill engine (110.9 ps,
+16.8 ps of it on the wires). The OR3 compares the fill bank with bank 0. Its
+output, the fill term of the bank, also selects the seven address bits of the
+bank and drives the write enable of its macros. The layout buffered that net,
+13 loads at its widest, with a chain of three inverters, and the AO21 of the
+gate hangs on the last of them beside ``we_in`` of the high macro (159.5 ps).
+The AO21 and the AO221 join the fill term with the terms of the three lanes
+(81.3 ps).
+
+The clock pin of the gate is reached through six tree buffers and sees the
+edge at 190.7 ps at SS with the early derate. The gate hangs on the output of
+``clkbuf_4_4__f_clk``, which feeds leaf buffers, while ``rvalid_q`` sits on a
+leaf seven buffers down another branch. With 11.5 ps of common-path
+pessimism returned, the edge at the gate leads the edge at the launching
+register by 81.0 ps. The following table compares the budget of the plan
+with the path of bank 0, in the derated terms of the timer.
+
+=============================================  ========================  ===============================
+Term                                           Plan (sections 3.1, 3.2)  Layout run 15, bank 0
+=============================================  ========================  ===============================
+clock period                                   1,176 ps                  1,176 ps
+setup uncertainty                              35 ps                     35 ps
+lead of the gate's edge over the register's    75 ps                     81.0 ps
+enable setup time of the gate                  80 ps                     51.8 ps
+left for the path from the register's clock    986 ps                    1,008.2 ps
+start point                                    queue head register       ``u_axi.rvalid_q``
+cells after the register                       a compare and an OR       10
+path from the register's clock pin             157.5 ps (150 ps          604.5 ps
+                                               before the derate)
+setup slack at SS                              828.5 ps (790 ps          403.7 ps
+                                               before the derate)
+=============================================  ========================  ===============================
+
+The enable keeps 403.7 ps and not 790 ps because its path is 447.0 ps longer
+than the plan allowed. The clock and the setup time nearly cancel, with the
+edge at the gate leading by 6.0 ps more than planned and the setup taking
+28.2 ps less. The path is long for three reasons. It starts at a decode of
+three AXI registers about 120 um of wire away, not at a register beside the
+banks. Its bank term is shared with the address select and the write enable
+of the macros, whose buffering it waits for. And the clock to output of a
+register (95 to 107 ps at SS) alone takes most of the 150 ps that the plan
+gave the whole path.
+
+The path that the plan counted keeps more. The tightest path from the queue
+head registers to each bank gate keeps 490.3 to 648.4 ps. At bank 0 it starts
+at ``u_queue.head_needed[1]`` and takes 369.5 ps from the clock pin, through
+a ``HB1xp67`` delay cell (82.8 ps), an inverter with seven loads (93.4 ps) and
+the AO221 (84.9 ps). Across the eight gates the worst paths from ``rvalid_q``
+pass 7 to 10 cells. Every enable keeps over 400 ps, so nothing changes in this
+release. Taking the fill term from a register beside the banks would remove
+the decode and the long wire from the AXI unit (178.3 ps), but that was not
+tried.

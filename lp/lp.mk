@@ -37,7 +37,7 @@ LP_GATE_RTL         = $(abspath $(SIM_KIT_CELLS) $(LP_BUILD)/scan/good/netlist.v
 
 .PHONY: lp-src lp-design lp-bench lp-shares lp-synth lp-place lp-route lp-checks lp-scan-shift \
         lp-scan-shift-bad lp-reset-x lp-reset-x-routed lp-equiv lp-equiv-placed lp-check-flow lp-workload \
-        lp-gates lp-early lp-views signoff-lp release-lp
+        lp-gates lp-early lp-views lp-trace signoff-lp release-lp
 
 ifneq ($(GRADE),lp)
 
@@ -182,6 +182,12 @@ lp-checks: lp-route
 	$(MAKE) --no-print-directory lp-scan-shift lp-scan-shift-bad lp-reset-x lp-reset-x-routed lp-equiv \
 	    lp-workload lp-gates
 
+# The M6 edges over the derated capacity and the bank gates' enable paths
+# (Low-Power Release, sections 8.6 and 8.7). The global route is run again on
+# pinned threads, since its count of edges changes with their number.
+lp-trace: lp-route
+	$(LP_MAKE) layout-trace NUM_THREADS=4
+
 # ---------------------------------------------------------------- hand-off views
 LP_VIEWS            = VIEWS_DB=$(LP_ROUTED_DB) VIEWS_GDS=$(LP_FLOW)/final/$(DESIGN_TOP).gds \
                       VIEWS_SDC_DIR=lp VIEWS_DIR=$(LP_BUILD)/handoff
@@ -200,6 +206,19 @@ release-lp:
 	$(MAKE) --no-print-directory signoff-lp SIGNOFF_FLAGS=--release
 
 else
+
+# ---------------------------------------------------------------- layout trace, read with GRADE=lp
+.PHONY: layout-trace
+
+TRACE_DIR            = build/lp-trace
+
+layout-trace: $(FLOW_RESULTS)/5_3_finish.odb
+	@mkdir -p $(TRACE_DIR)
+	TRACE_PART=edges TRACE_DB=$(FLOW_RESULTS)/5_1_global_route.odb TRACE_CONGESTION=$(FLOW_REPORTS)/congestion.rpt \
+	    TRACE_REROUTE=1 TRACE_DIR=$(TRACE_DIR) $(call place_and_route,lp/layout_trace.tcl,$(TRACE_DIR)/edges.log)
+	TRACE_PART=enable TRACE_DB=$(FLOW_RESULTS)/5_3_finish.odb TRACE_DIR=$(TRACE_DIR) \
+	    $(call place_and_route,lp/layout_trace.tcl,$(TRACE_DIR)/enable.log)
+	@grep -h "^layout trace:" $(TRACE_DIR)/edges.log $(TRACE_DIR)/enable.log
 
 # ---------------------------------------------------------------- gate report, read with GRADE=lp
 .PHONY: gate-report gate-report-bad
