@@ -13,7 +13,12 @@ series of ``eco/``, and are taken as ECOs on the routed databases. The 1.0 GHz
 grade and the compact derivative are laid out anew from release 1.1's copy,
 and the low-power release 1.4 from a copy of its own, release 1.1's copy with
 the patches of ``lp/``.
-The tools and the steps they run are given in ``tools/README.rst``.
+
+The synthesis, place-and-route, simulation and equivalence tools and the steps
+they run are given in ``tools/README.rst``, and their command lines are all
+kept in ``tools/``. The repository also needs OpenROAD for pictures, KLayout
+for the GDS merge, Verilator, Python 3 with pytest, and the ``signoff``
+command, which is the project's sign-off. ``make model`` also needs rumur.
 
 
 =================

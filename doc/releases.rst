@@ -13,6 +13,19 @@ release into a copy of the sources. The 850 MHz block's outline is a core of
 frozen block, releases 1.0, 1.1 and 1.4 and the 1.0 GHz grade keep. The compact
 derivative of release 1.3 has a die of its own.
 
+The specification (Gardiner-PA Specification), the ports and registers
+(Gardiner-PA Ports and Registers), the review table (Gardiner-PA Design
+Review), the notes for the GPU top (Gardiner-PA Integration Notes) and the
+final margins (Gardiner-PA Final Margins) describe release 1.0. The documents
+of each later release's copy describe that release (``build/eco-reset/src/doc``
+for release 1.1). The 1.0 GHz grade, the compact derivative and release 1.4 are
+also described in Gardiner-PA 1.0 GHz Speed Grade, Gardiner-PA Compact
+Derivative and Gardiner-PA Low-Power Release. Their integration figures stand
+beside release 1.1's in the integration notes of the copies, and those of
+release 1.4's copy (``build/lp/src/doc/integration.rst``) hold them all. The
+make targets and landing checks are described in Gardiner-PA Build and Checks,
+and the readings of the requirements in Gardiner-PA Readings and Caveats.
+
 Each release is recorded in ``runs/`` as it was built, and the figures of all
 six layouts are compared with the targets in section 2 of the README.
 
@@ -62,8 +75,8 @@ release 1.1 database are built by ``make views`` into ``build/handoff``.
 
 Release 1.2 is the 1.0 GHz speed grade of release 1.1, laid out again for a
 1.0 ns core clock in release 1.1's outline, pins and pin order (layout run 10,
-``doc/grade_1g.rst``, ``runs/012_grade_1g.rst``). It was built from a clean
-clone at commit ``0cbb13e``, and its release run is sign-off run 17 of
+Gardiner-PA 1.0 GHz Speed Grade, ``runs/012_grade_1g.rst``). It was built from
+a clean clone at commit ``0cbb13e``, and its release run is sign-off run 17 of
 ``runs/013_release_1_2.rst``. The clean build of release 1.3 signed it off
 again as sign-off run 23. The hand-off views of the 1.0 GHz grade are built by
 ``make grade-views`` into ``build/grade/handoff``.
@@ -80,10 +93,11 @@ Release 1.3 is the compact derivative of release 1.1. It has the same function
 and clocks, is built by make from release 1.1's twice-patched copy and is laid
 out again at 850 MHz in a die of 187.164 x 125.550 um (23,498.4 um2, 15.06%
 smaller than the 850 MHz block's). The pins stand on release 1.1's edges and
-in its order along each edge (``doc/compact.rst``, ``runs/014_compact.rst``).
+in its order along each edge (Gardiner-PA Compact Derivative,
+``runs/014_compact.rst``).
 
 The derivative's plan was reviewed with the requirements alone before its
-layout, and findings 22 to 30 of ``doc/design_review.rst`` corrected it. The
+layout, and findings 22 to 30 of Gardiner-PA Design Review corrected it. The
 derivative meets its limits on its first layout after one trial (layout run
 12), without a change of RTL. The hand-off views of the compact derivative are
 built by ``make compact-views`` into ``build/compact/handoff``.
@@ -164,14 +178,14 @@ macros and one for each clock of the two-port macros, opened from registers
 one cycle ahead of the macros' enables (``lp/rtl.patch``). It is built by make
 from a copy of its own, release 1.1's twice-patched copy with the patches of
 ``lp/``, and laid out anew at 850 MHz in release 1.1's outline, pins, pin
-order and SRAM places (layout run 15, ``doc/low_power.rst``,
+order and SRAM places (layout run 15, Gardiner-PA Low-Power Release,
 ``runs/016_low_power.rst``). Its block power on the workload is 54.36 mW
 against release 1.1's 92.04 mW and the limit of 76 mW, an estimate on the
 SRAMs' models.
 
 The plan was written from measured enable shares and given with the
-requirements alone to a reviewer before the RTL patch; findings 31 to 39 of
-``doc/design_review.rst`` corrected it, and came back while the first trial
+requirements alone to a reviewer before the RTL patch. Findings 31 to 39 of
+Gardiner-PA Design Review corrected it, and came back while the first trial
 layout (run 13) was being built. The hand-off views are built by ``make
 lp-views`` into ``build/lp/handoff``.
 
@@ -215,7 +229,7 @@ the other five runs left their rows as they were.
 The whole call took 2 h 26 min: 39 minutes for the layouts and their checks
 on 8 threads, and 106 minutes for the sign-offs. Each run's peak memory, 12.7
 to 16.8 GiB on five threads and up to 19.5 GiB on seven, now sets the default
-schedule of two lanes (``doc/build.rst``, section 3).
+schedule of two lanes (Gardiner-PA Build and Checks, section 3).
 
 6.3  Release run
 ----------------
