@@ -39,6 +39,8 @@ include eco/eco.mk
 include grade/grade.mk
 include compact/compact.mk
 include lp/lp.mk
+include eco/lost/lost.mk
+include eco/lost/bench.mk
 include ci.mk
 
 .PHONY: synth floorplan place checks check-floorplan check-floorplan-bad check-flow check-flow-bad \
@@ -114,7 +116,7 @@ all: route
 
 own-checks: checks route-checks scan-shift scan-shift-bad reset-x reset-x-bad equiv
 
-# The six layouts and their own checks are built one after the other. Their
+# The seven layouts and their own checks are built one after the other. Their
 # sign-off runs then go in SIGNOFF_JOBS lanes side by side, each run on
 # SIGNOFF_THREADS threads, since a run only reads the layouts and writes its
 # own folder. A lane takes the runs in turn.
@@ -133,8 +135,8 @@ SIGNOFF_PEAK_GB   ?= 20
 SIGNOFF_MEMORY_GB ?= 40
 SIGNOFF_JOBS      ?= $(shell expr $(SIGNOFF_MEMORY_GB) / $(SIGNOFF_PEAK_GB))
 SIGNOFF_THREADS   ?= $(shell expr $$(nproc) / $(SIGNOFF_JOBS))
-SIGNOFF_RUNS       = signoff-run-lp signoff-run-compact signoff-run-1g signoff-run-reset-eco signoff-run-eco \
-                     signoff-run-frozen
+SIGNOFF_RUNS       = signoff-run-lp-eco signoff-run-lp signoff-run-compact signoff-run-1g signoff-run-reset-eco \
+                     signoff-run-eco signoff-run-frozen
 
 # $(call signoff_lane,N): the runs of lane N, every SIGNOFF_JOBS-th from the Nth
 signoff_lane       = $(subst $(space),$(comma),$(strip $(foreach index,$(shell seq $(1) $(SIGNOFF_JOBS) \
@@ -152,7 +154,9 @@ signoff: signoff-builds
 
 signoff-builds: route own-checks eco eco-checks eco-reset reset-eco-checks grade-route grade-design grade-checks \
                 check-floorplan-grade check-floorplan-grade-bad compact-route compact-design compact-checks \
-                lp-route lp-design lp-checks lp-enable-check lp-enable-check-bad
+                lp-route lp-design lp-checks lp-enable-check lp-enable-check-bad lp-eco lp-eco-design lp-eco-synth \
+                lp-eco-checks
+	$(MAKE) --no-print-directory check-route-markers check-route-markers-bad
 
 signoff-frozen: route own-checks
 	$(MAKE) --no-print-directory signoff-run-frozen
@@ -180,6 +184,9 @@ signoff-run-compact:
 
 signoff-run-lp:
 	$(call signoff_run,$(LP_CONFIG),gardiner_pa_lp)
+
+signoff-run-lp-eco:
+	$(call signoff_run,$(LOST_CONFIG),gardiner_pa_lp_eco)
 
 # A release run compares its figures with the record of an earlier make signoff.
 release:

@@ -12,7 +12,8 @@ carried into patched copies of the sources, which make writes with the patch
 series of ``eco/``, and are taken as ECOs on the routed databases. The 1.0 GHz
 grade and the compact derivative are laid out anew from release 1.1's copy,
 and the low-power release 1.4 from a copy of its own, release 1.1's copy with
-the patches of ``lp/``.
+the patches of ``lp/``. Release 1.5 is release 1.4's copy with the patches of
+``eco/lost/``, taken as a metal-only ECO on release 1.4's routed database.
 
 The synthesis, place-and-route, simulation and equivalence tools and the steps
 they run are given in ``tools/README.rst``, and their command lines are all
@@ -31,8 +32,8 @@ environment, or from ``/opt/orfs/flow``, ``/opt/pdk`` and
 ``/opt/eda/bin/python3`` where the machine installs them, and stops at once
 with the variable's name when neither holds them.
 
-``make ci`` makes the three patched copies (releases 1.0, 1.1 and 1.4) and
-then runs six lanes side by side,
+``make ci`` makes the four patched copies (releases 1.0, 1.1, 1.4 and 1.5) and
+then runs seven lanes side by side,
 each with a pinned thread count, and ends with a line of passed and failed
 steps. The steps of each lane are given in the table and run in order.
 
@@ -68,9 +69,12 @@ Lane   Checks                Steps
                              netlist with release 1.4's RTL, ``signoff run --early``
                              on the placed DEF, and the floorplan check with its
                              must-fail inputs, against the frozen placement of lane 3
+7      release 1.5           ``signoff run signoff/gardiner_pa_lp_eco.toml --only
+                             lock,design,bench,mutants`` and the lost_errors run that
+                             must fail on release 1.4's RTL by its ID and LOST checks
 =====  ====================  ==========================================================
 
-The lanes take 4, 3, 2, 2, 2 and 2 threads, 15 in all.
+The lanes take 4, 1, 2, 2, 2, 2 and 2 threads, 15 in all.
 
 On a fresh clone of commit ``d805164``, with an empty home folder and
 nothing else running on the machine, ``.ci/run`` passed all 39 steps in 14
@@ -102,9 +106,10 @@ Target                              Builds or checks
 ``make own-checks``                 floorplan, flow, clock tree, SLVT, scan shift, reset and
                                     equivalence checks, each with its bad-input test
 ``make signoff``                    the frozen layout, release 1.0's ECO, release 1.1's
-                                    ECO, the 1.0 GHz grade, the compact derivative and
-                                    release 1.4 with their own checks, one after the
-                                    other, then their six whole sign-off runs with
+                                    ECO, the 1.0 GHz grade, the compact derivative,
+                                    release 1.4 and release 1.5's ECO with their own
+                                    checks, one after the other, and the marker check of
+                                    all seven, then their seven whole sign-off runs with
                                     ``--record`` in ``SIGNOFF_JOBS`` lanes side by side
                                     on ``SIGNOFF_THREADS`` threads each (section 3), with
                                     logs in ``build/signoff-lanes`` and each run's peak
@@ -113,7 +118,7 @@ Target                              Builds or checks
                                     ``make signoff`` that recorded the figures
 ``make signoff-run-NAME``           one level's whole sign-off run alone, on the layout
                                     as it is built (``frozen``, ``eco``, ``reset-eco``,
-                                    ``1g``, ``compact``, ``lp``)
+                                    ``1g``, ``compact``, ``lp``, ``lp-eco``)
 ``make model``                      the Murphi models of the cache protocol
 ``make cases``                      the bench cases from the reference model
 ``make eco-src``                    the ECO's patched copy in ``build/eco/src``: the
@@ -206,6 +211,35 @@ Target                              Builds or checks
 ``make signoff-lp``                 release 1.4, its own checks and its whole sign-off
                                     run
 ``make release-lp``                 release 1.4's sign-off run with the release bars
+``make lp-trace``                   release 1.4's M6 edges over the derated capacity
+                                    and its bank gates' enable paths, in
+                                    ``build/lp-trace``
+``make check-route-markers``        every layout's marker reports, each held to the hash
+                                    that its stage logged, and ``-bad`` with a short
+                                    planted on M3, which must stop the flow
+``make lp-eco-src``                 release 1.5's copy in ``build/lp-eco/src``: release
+                                    1.4's copy with the patches of ``eco/lost/``, and
+                                    release 1.4's seven faults rewritten to the copy
+``make lp-eco-synth``               the copy's synthesis, which sign-off pairs with the
+                                    routed netlist
+``make lp-eco``                     release 1.5's ECO on release 1.4's routed database:
+                                    edits on spares found by query, the LOST flop in chain
+                                    0, incremental routing, GDS in ``build/lp-eco/final``
+                                    and the list of changes with wire lengths
+``make lp-eco-checks``              clock tree, SLVT, scan shift with the flop out of its
+                                    chain as must-fail input, four-state reset (RTL and
+                                    routed), equivalence of the routed netlist with the
+                                    copy's RTL, the floorplan check against release 1.4,
+                                    the new paths' timing in both modes, every bench run
+                                    on the copy, the lost_errors run failing on release
+                                    1.4's RTL and routed netlist, and the lost_errors and
+                                    workload runs on the edited and routed netlists
+``make lp-eco-edges``               the changed nets' M6 wires against release 1.4's
+                                    congested M6 edges
+``make lp-eco-views``               release 1.5's hand-off views in
+                                    ``build/lp-eco/handoff``
+``make signoff-lp-eco``             release 1.5, its own checks and its whole sign-off
+                                    run; ``make release-lp-eco`` with the release bars
 ==================================  ====================================================
 
 

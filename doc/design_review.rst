@@ -491,3 +491,72 @@ faults of the plan through it and found that they hold.
      - The figures and the wording are corrected.
      - plan, sections 5 and 6
      - sign-off ``power``
+
+
+=============================
+5  Release 1.5 ECO findings
+=============================
+
+The ECO plan of release 1.5 (the Gardiner-PA Release 1.5 ECO Plan) was given
+with the release's requirements alone to a reviewer who had no part in it,
+before the ECO script first ran. The reviewer traced every net that the plan
+names in release 1.4's routed netlist, evaluated the plan's gates with the
+existing cones over every value of their inputs, and timed the edited netlist
+in a model with routed wire lengths. Findings 40 to 43 are the faults that the
+reviewer could show with a worked case. The cases that held are: a second and
+a third error while VALID is 1, a stream and a fill error in one cycle with
+VALID 0 and 1, a clear meeting one and both reports and a clear followed by a
+new error, a core reset followed by reads of ERROR_STATUS and ID in the first
+access, ``rst_reg_n`` alone (LOST kept) and a read during it (0 in bits 4, 8
+and 9), scan shift through the rewired chain with its length and inversion
+count, the spare counts, and the metal-only claim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 10 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Outcome
+     - Covered by
+   * - 40
+     - The LOST flop's QN would drive three pins (the west INVx2, the south
+       NOR2 and the next flop's SI) and about 88 um of wire, some 19 fF, which
+       gives about 280 ps of slew at SS against 320 ps and a clock-to-QN of
+       210 ps. The plan said 110 to 140 ps.
+     - medium
+     - The QN stays in the west group. The long run starts at the west INVx2
+       that forms ``lost`` and ends at a south INVx2 whose output feeds the
+       NOR2, so one more south spare is used. The ECO run measured 91.4 ps on
+       that net.
+     - plan, sections 3 and 6
+     - ``make lp-eco-timing``, sign-off ``electrical``
+   * - 41
+     - The hold column took the earliest arrivals at the tapped nets from
+       ``clk_reg`` flops, which have no hold check, and left out two paths that
+       the edit shortens (``hold_ok`` through one AO22 to bit 4, and its
+       inverse through one OAI21 to bit 9).
+     - medium
+     - Hold is estimated from ``clk``-launched arrivals only, with the two
+       paths added. Every new path keeps over 80 ps in ``func`` and 27 ps in
+       ``shift`` as measured.
+     - plan, section 6
+     - ``make lp-eco-timing``, sign-off ``slack``
+   * - 42
+     - The plan placed the west group between the AO32 and the register file.
+       It stands north of both, which is why the LOST wire runs south for
+       about 70 um.
+     - low
+     - The text is corrected.
+     - plan, section 3
+     - none needed
+   * - 43
+     - The slew figures of the AO22x1 spares (about 130 ps at 9 fF) were low,
+       and the existing x1 drivers that gain a 30 to 44 um branch had none.
+     - low
+     - The figures are given, measured for the spares and from the model for
+       the existing drivers, which sign-off's slew check covers.
+     - plan, section 6
+     - sign-off ``electrical``

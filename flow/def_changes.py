@@ -11,6 +11,8 @@ from collections import Counter
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 ROUTE     = re.compile(r"(?:ROUTED|NEW)\s+(\S+)")
 VIA       = re.compile(r"\)\s+([A-Za-z]\S*)\b(?!\s*\()")
+SEGMENT   = re.compile(r"(?:ROUTED|NEW)\s+\S+((?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d*]+)?\s*\))+)")
+POINT     = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)")
 
 
 def sections(path):
@@ -56,10 +58,25 @@ def route_layers(lines):
     return layers
 
 
+# Wire length of a net in um, from the points of its routed segments.
+def route_length(lines):
+    length = 0
+    for segment in SEGMENT.findall(" ".join(lines)):
+        x = y = None
+        for point_x, point_y in POINT.findall(segment):
+            next_x = x if point_x == "*" else int(point_x)
+            next_y = y if point_y == "*" else int(point_y)
+            if x is not None:
+                length += abs(next_x - x) + abs(next_y - y)
+            x, y = next_x, next_y
+    return length / 1000
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start")
     parser.add_argument("final")
+    parser.add_argument("--lengths", action="store_true", help="give each changed net's wire length")
     args = parser.parse_args()
 
     start_cells, start_nets = sections(args.start)
@@ -81,6 +98,7 @@ def main():
     # ---------------------------------------------------------------- nets
     layers = Counter()
     rerouted = []
+    lengths = [0.0, 0.0]
     for name in sorted(set(start_nets) | set(final_nets)):
         before = start_nets.get(name)
         after = final_nets.get(name)
@@ -94,11 +112,17 @@ def main():
         layers.update(layer for layer in set(old_layers) | set(new_layers)
                       if old_layers[layer] != new_layers[layer])
         state = "added" if before is None else "removed" if after is None else "changed"
-        print(f"net {state:8s}  {name:28s} layers {' '.join(touched)}")
+        old_length = route_length(before or [])
+        new_length = route_length(after or [])
+        lengths = [lengths[0] + old_length, lengths[1] + new_length]
+        length = f"  {old_length:7.1f} to {new_length:7.1f} um" if args.lengths else ""
+        print(f"net {state:8s}  {name:28s}{length} layers {' '.join(touched)}")
 
     print(f"def changes: {len(added)} cells added, {len(removed)} removed, {len(changed)} moved or "
           f"changed, {len(rerouted)} nets changed")
     print(f"def changes: layers with changed wires or vias: {' '.join(sorted(layers))}")
+    if args.lengths:
+        print(f"def changes: wire of the changed nets {lengths[0]:.1f} um before, {lengths[1]:.1f} um after")
 
 
 if __name__ == "__main__":

@@ -37,13 +37,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("chains")
-    parser.add_argument("--chain", type=int, required=True)
+    parser.add_argument("--chain", type=int)
+    parser.add_argument("--flop", help="the flop to bypass, in place of the middle of --chain")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
-    chain = json.loads(Path(args.chains).read_text())[args.chain]
-    position = chain["length"] // 2
+    chains = json.loads(Path(args.chains).read_text())
+    if args.flop:
+        found = [(chain, chain["flops"].index(args.flop)) for chain in chains if args.flop in chain["flops"]]
+        if not found:
+            fail(f"{args.flop} is on no chain")
+        chain, position = found[0]
+        position += 1
+        if position >= chain["length"]:
+            fail(f"{args.flop} ends its chain")
+        args.chain = chain["index"]
+    elif args.chain is None:
+        fail("give --chain or --flop")
+    else:
+        chain = chains[args.chain]
+        position = chain["length"] // 2
     target = chain["instances"][position]
     bypassed = chain["instances"][position - 1]
 

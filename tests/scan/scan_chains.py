@@ -100,9 +100,10 @@ def trace(index, instances, drivers):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# Spare flops are left off the chains on purpose, with their inputs tied.
-# The stitch step logs each chain's length and end flops, which must agree with
-# the netlist.
+# Spare flops are left off the chains on purpose, with their inputs tied and
+# their output open. A spare that an ECO has put to use drives a net, and must
+# then be on a chain like any other flop. The stitch step logs each chain's
+# length and end flops, which must agree with the netlist.
 def compare_with_stitch(chains, log_path):
     logged = {}
     for line in Path(log_path).read_text().splitlines():
@@ -170,9 +171,10 @@ def synchronizer_ends(chains):
 
 def unchained_flops(chains, instances):
     chained = {flop for chain in chains for flop in chain["instances"]}
-    spares = [name for name, (master, _) in instances.items() if SCAN_FLOP.match(master) and SPARE.match(name)]
+    spares = [name for name, (master, pins) in instances.items()
+              if SCAN_FLOP.match(master) and SPARE.match(name) and not pins.get("QN")]
     missing = sorted(plain(name) for name, (master, _) in instances.items()
-                     if SCAN_FLOP.match(master) and name not in chained and not SPARE.match(name))
+                     if SCAN_FLOP.match(master) and name not in chained and name not in spares)
     return spares, missing
 
 
