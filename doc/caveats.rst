@@ -247,26 +247,22 @@ The table gives every caveat in full, with the run or the file that shows it.
        because the SRAM clock pins, behind a gate and a buffer, arrive at 293
        to 321 ps while the earliest flops see 262 ps. Sign-off reads 28 ps.
      - ``make lp-checks``, sign-off run 29
-   * - 1.4 global route
-     - Global routing of run 15 leaves 39 M6 edges over the capacity derated
-       by 25%, all with free tracks, and they were not traced. Detailed
-       routing and the routes of the hold ECO closed with no marker.
-     - ``runs/016_low_power.rst``
-   * - Hold ECO routes
-     - The hold ECO on the routes of run 14 left six router markers at the
-       pins of a prefetch buffer macro, and the flow wrote the GDS without
-       stopping on them. The routing check of sign-off found them. Run 15
-       routes the nets of the ECO with the macro edge strips and has none,
-       but the flow still does not stop on markers after that ECO.
-     - ``runs/016_low_power.rst``, ``grade/finish.tcl``
    * - Sign-off memory
      - ``make signoff`` starts ``SIGNOFF_MEMORY_GB / SIGNOFF_PEAK_GB`` runs
-       at once. The clean build of release 1.4 ran on a provisional 12 GB (3
-       lanes) and measured the peak of each run as the sum of the resident
-       memory of its processes (12.7 to 16.8 GiB on five threads, up to
-       19.5 GiB on seven). The default is now 20 GB, which gives two lanes of
-       seven threads. The whole build has not been run on the new default.
-     - Gardiner-PA Build and Checks, section 3, ``runs/017_release_1_4.rst``
+       at once, and the default of 20 GB a run gives two lanes of seven
+       threads. The clean build of release 1.5 ran on that default and
+       measured release 1.5's run at 22.7 GiB on seven threads, above the 20
+       GB that the default assumes. The two lanes together took at most 34.5
+       GB of the machine's 47 GB, because the runs' peaks did not meet.
+     - ``doc/releases.rst``, section 7.3
+   * - 1.5 bench
+     - The lost_errors run cannot see at the ports whether two error reports
+       fall in one ``clk`` cycle. It sweeps an error beat a cycle at a time
+       and requires the outcome to change at exactly one measured distance,
+       so a design that gave the other report priority at the meeting cycle
+       would only shift that distance by one. The run also assumes fixed
+       internal latencies with nothing else in flight.
+     - ``tb/README.rst`` of release 1.5's copy, section 2.4
    * - CI floorplan checks
      - In CI the floorplan checks of the grade and the derivative hold their
        pin order and the macros of the grade against the frozen placement of

@@ -12,7 +12,8 @@ reset gates, on release 1.0), all three at 850 MHz, and for the 1.0 GHz grade
 of release 1.2 (release 1.1's function laid out again for a 1.0 ns clock), and
 for the compact derivative of release 1.3 (release 1.1's function at 850 MHz in
 a die of 23,498 um2), and for release 1.4 (release 1.1's function with its
-SRAM clocks gated, laid out anew in release 1.1's outline).
+SRAM clocks gated, laid out anew in release 1.1's outline), and for release
+1.5 (the LOST bit, a metal-only ECO on release 1.4, section 5).
 The three 850 MHz columns come from the clean ``make signoff`` of release 1.1
 (``runs/011_release.rst``): sign-off run 8 on layout run 7 (frozen), run 9 on
 layout run 8 (release 1.0) and run 10 on layout run 9 (release 1.1), unless a
@@ -44,8 +45,8 @@ slack of each check.
 Check                           Mode   Corner  Frozen      Release 1.0  Release 1.1  1.0 GHz       Compact      Release 1.4
 ==============================  =====  ======  ==========  ===========  ===========  ============  ===========  ==============
 Setup, register to register     func   SS      +94.8       +25.9        +25.9        +64.0         +88.5        +66.7
-Setup                           func   TT      +288.1      +288.1       +288.3       +229.1        +331.1       +307.4
-Setup                           func   FF      +363.5      +363.5       +362.3       +286.8        +399.7       +368.7
+Setup                           func   TT      +288.1      +288.1       +288.3       +229.1        +331.1       +286.3
+Setup                           func   FF      +363.5      +363.5       +362.3       +286.8        +399.7       +362.3
 Hold                            func   SS      +21.2       +21.2        +21.0        +46.2         +42.0        +46.3
 Hold                            func   TT      +12.7       +12.7        +12.4        +28.5         +25.8        +28.8
 Hold                            func   FF      +5.1        +5.1         +4.9         +14.1 (est.)  +15.3        +14.7 (est.)
@@ -185,3 +186,43 @@ the first, and judged no marker there (29,074 markers of 13 such rules not
 judged). Its LVS
 traces the GDS's metal and vias to the cells' pins without device extraction,
 since the kit has no LVS deck. The SRAMs are black boxes to both.
+
+
+=================
+5  Release 1.5
+=================
+
+Release 1.5 changes only signal wires and vias on M1 to M7 of release 1.4's
+layout, so every figure of sections 1 to 4 that the table below leaves out
+reads as release 1.4's column. The release 1.5 figures come from sign-off run
+36 on layout run 16 (``runs/018_lost_eco.rst``), and release 1.4's from run
+29. Both rest on the SRAMs' typical-only models where the earlier sections say
+so.
+
+================================  =====  ======  ==============  ==============
+Check or figure                   Mode   Corner  Release 1.4     Release 1.5
+================================  =====  ======  ==============  ==============
+Setup, register to register       func   SS      +66.7           +66.7
+Setup                             func   TT      +286.3          +287.4
+Setup                             func   FF      +362.3          +362.8
+Hold                              func   FF      +14.7 (est.)    +14.7 (est.)
+Setup                             shift  SS      +397.2          +285.7
+Setup                             shift  TT      +653.1          +582.0
+Setup                             shift  FF      +791.4          +743.4
+Hold                              shift  FF      +14.7 (est.)    +14.7 (est.)
+Mean clock arrival, SS            func   SS      250.2 ps        250.2 ps
+Clock skew, sign-off              func   SS      28.2 ps         28.2 ps
+Block power (est.)                func   TT      54.356 mW       54.356 mW
+Static drop VDD / VSS (est.)      func   TT      1.122 / 1.334%  1.122 / 1.334%
+Wire length                                      467,275 um      467,854 um
+================================  =====  ======  ==============  ==============
+
+The worst setup path in ``shift`` at SS now runs from the register port's
+write flag (``u_reg_port.write_in_q``, ``clk_reg``) through the clear decode
+into an error address register, against the 1,176 ps bound of the crossing.
+The AND4x1 of that decode (``u_reg_file._0922_``) now also drives the 44 um
+branch to the LOST logic's clear inverter, and gives 134 ps of slew and 103 ps
+of delay on it. The same path exists in ``func``, where it is not the worst.
+Earlier issues of this note gave +307.4 and +368.7 ps for release 1.4's setup
+at TT and FF in section 1, which run 29's report does not hold. Its figures,
++286.3 and +362.3 ps, now stand there.

@@ -240,3 +240,59 @@ figures with those of run 29), at commit ``d805164``, which adds the sign-off
 memory default and documents to the commit of the clean build. The release
 runs of the other five levels were not repeated; their layouts are those of
 their earlier release runs (sign-off runs 6, 12, 11, 17 and 25).
+
+
+===============
+7  Release 1.5
+===============
+
+7.1  Design
+-----------
+
+Release 1.5 adds the LOST bit to ERROR_STATUS, set by every error that
+ERROR_STATUS does not keep and cleared with VALID, and reads revision 2 in ID
+(``eco/lost/rtl.patch``, ``eco/lost/spec.patch``). It is a metal-only ECO on
+release 1.4's routed database (layout run 16, Gardiner-PA Release 1.5 ECO
+Plan, ``runs/018_lost_eco.rst``): twelve spare gates and one spare flop of
+the west and south edge groups, found and wired by ``flow/lost_eco.tcl``,
+with the flop stitched into scan chain 0 and 40 nets rerouted on M1 to M7.
+No cell was added, moved, resized or removed, fill included. The plan was
+given with the requirements alone to a reviewer before the ECO script first
+ran, and findings 40 to 43 of the Gardiner-PA Design Review corrected it. The
+hand-off views are built by ``make lp-eco-views`` into
+``build/lp-eco/handoff``.
+
+7.2  Sign-off
+-------------
+
+Sign-off run 36 on the working build and run 37 of the clean build below
+passed 29 checks each, the frozen check among them (ports, pins, pin order,
+outline, base layers, clock tree and V7 to M9 unchanged against release 1.4),
+with the equivalence of the routed netlist with the copy's synthesis, the rtl
+check, all eleven faults, 29 of 30 mutants and every bench run. Both failed
+one item of the design check: the bench's run list holds 13 runs, and
+sign-off takes at most 12. The lost_errors run is the thirteenth. Release 1.5
+is therefore not signed off.
+
+7.3  Clean build
+----------------
+
+A fresh clone at commit ``4385c95`` ran ``make -k signoff`` with the
+Makefile's defaults (eight layout threads, two sign-off lanes of seven threads)
+from 07:31, beside other work on the machine. It rebuilt all seven layouts and
+ran every own check, release 1.5's gate-level runs included, by 08:37. The
+sign-off runs then went in two lanes. The table gives the runs that had ended
+when this record was written, with each run's peak memory.
+
+=====  ========================================  ======  =========  ========  ===========
+Run    Configuration                             Layout  Verdict    Minutes   Peak (GB)
+=====  ========================================  ======  =========  ========  ===========
+37     ``signoff/gardiner_pa_lp_eco.toml``       run 16  FAIL       64        22.7
+38     ``signoff/gardiner_pa_lp.toml``           run 15  PASS       37        18.7
+39     ``signoff/gardiner_pa_1g.toml``           run 10  PASS       42        19.7
+=====  ========================================  ======  =========  ========  ===========
+
+Run 37 failed by the run count alone, as run 36 had. Its peak of 22.7 GB on
+seven threads is above the 20 GB a run that the sign-off memory default
+assumes, but the two lanes together took at most 34.5 GB of the machine's
+47 GB, because the runs' peaks did not meet.

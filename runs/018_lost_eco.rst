@@ -160,3 +160,32 @@ port after each reset, so a LOST register that stayed unknown would fail it.
 A trial sign-off of the timing, layout, decks and logic groups on this
 database (``--only``) passed all 22 checks, with the frozen check's 10 items
 among them, before the testbench's patch was complete.
+
+
+4  Sign-off
+===========
+
+The whole sign-off on the working build (run 36, eight threads) and on the
+clean build (run 37, seven threads) gave the same verdict:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 193 s
+           fail bench/runs: 13 runs (at most 12)
+   SIGNOFF FAIL gardiner_pa_lp_eco (not signed off): 29 passed; failed: design; not applicable: antenna, rebuilt, levels, record
+   peak_memory: 22.7 GB at most in 64 min, signoff run signoff/gardiner_pa_lp_eco.toml -j 7 --record ...
+
+Every other check passed, among them bench (13 runs), gatesim, coverage (100%
+of lines and branches), mutants (29 of 30, the known ``fill_last_q`` survivor),
+faults (all eleven: LOST never set and not cleared caught by random_b, LOST on
+a kept error and ID revision 1 by registers, release 1.4's seven as before),
+equiv, rtl, frozen, slack (+66.7 ps setup at SS, +14.7 ps hold at FF), power
+(54.356 mW), ir (1.122% VDD, 1.334% VSS), drc and lvs. The thirteenth run is
+the lost_errors run that the release added; sign-off takes at most twelve runs
+of a bench. The fix is to run the directed sequence within an existing run's
+entry without dropping any run's checks, which was not finished in this
+record. Release 1.5 is not signed off until a whole run passes.
+
+The shift mode's worst setup at SS fell from +397.2 to +285.7 ps, on a
+crossing path through the clear decode whose AND4x1 now drives the branch to
+the LOST logic (Gardiner-PA Final Margins, section 5).

@@ -33,6 +33,7 @@ Run  Commit    Stage reached   WNS     TNS   Hold WNS       Overflow            
 13   --        routed, GDS     +41.3   0     +15.5 (FF)     not kept            --      --      --
 14   ef8046c   routed, GDS     +58.2   0     +15.6 (FF)     39 M6 edges, note   6       53,708  8,033, 55.7%
 15   540101c   routed, GDS     +58.2   0     +15.6 (FF)     39 M6 edges, note   0       53,708  8,033, 55.7%
+16   4385c95   ECO, GDS        +58.1   0     +15.6 (FF)     incremental         0       53,708  8,033, 55.7%
 ===  ========  ==============  ======  ====  =============  ==================  ======  ======  ===========================
 
 Run 3's overflow counts global-route edges over a capacity derated by 25%;
@@ -66,8 +67,10 @@ gated, in release 1.1's outline, and their figures are the layout tool's.
 Run 13 was a trial with the gates driving the macros themselves, built from
 settings that were not committed, and its clock tree missed the insertion
 and skew limits. Run 14's hold ECO left six markers at a ring macro's pins,
-and run 15 is the release's layout. Their 39 M6 edges all had free tracks
-and were not traced.
+and run 15 is the release's layout. Their 39 M6 edges all had free tracks;
+the Gardiner-PA Low-Power Release, section 8.6, traces them to the macro
+edges of the cluster. Run 16 is release 1.5, the LOST bit as a metal-only ECO
+on run 15, and its figures are the layout tool's.
 
 Records:
 
@@ -100,6 +103,8 @@ Records:
 - ``017_release_1_4.rst``: the clean ``make signoff`` of all six layouts on a
   new machine, each run's peak memory, the idle timing of ``.ci/run`` and the
   release run of release 1.4.
+- ``018_lost_eco.rst``: release 1.5's metal-only ECO on run 15, its spares,
+  changed nets, timing, own checks and sign-off runs 36 and 37.
 
 ``layout.png`` is ``build/lp/flow/routed.png`` of run 15 (``make
 lp-route``), reduced to 560 pixels with ImageMagick (``convert -resize 560x

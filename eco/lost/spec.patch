@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# spec.patch : interface of release 1.5, LOST bit and revision 2
+# spec.patch : interface of release 1.5, LOST bit and revision
 # ----------------------------------------------------------------------------
 
 --- a/doc/interface.rst
@@ -16,7 +16,7 @@
  
  ====  ================  ==========================================================
  Kind  Event             ERROR_ADDR
-@@ -437,6 +438,32 @@
+@@ -437,6 +438,34 @@
  another record depends on read timing. A test that checks ERROR_STATUS must
  therefore have an unambiguous first error, for example a single error source.
  
@@ -24,7 +24,9 @@
 +in a clk cycle in which VALID is 1, and the fill error of a cycle in which a
 +stream error is also reported. LOST stays 1 until software writes 1 to bit 0 of
 +ERROR_STATUS, which clears it together with VALID, KIND and the error address.
-+LOST does not count the lost errors, and it is set whatever their kind.
++LOST does not count the lost errors, and it is set whatever their kind. A fill
++reports one error however many of its beats carry an error response, and a
++stream error ends its tile, so each reports once.
 +
 +A write of 1 to bit 0 and error reports can meet in one clk cycle. The write
 +clears first, and the reports of that cycle are then taken as if VALID were 0,
@@ -49,7 +51,7 @@
  
  =============
  7  Registers
-@@ -452,7 +479,7 @@
+@@ -452,7 +481,7 @@
  ====  ===============  ====  ===========  ==========================================
  Addr  Name             Type  Reset        Fields
  ====  ===============  ====  ===========  ==========================================
@@ -58,7 +60,7 @@
                                            [7:0] LANES (3)
  0x04  CTRL             RW    0            [0] INVALIDATE: write 1 starts an
                                            invalidation, reads 1 until it is done.
-@@ -470,9 +497,10 @@
+@@ -470,9 +499,10 @@
                                            the shadow and this write at once
  0x14  AXI_ATTR         RW    0            [3:0] ARCACHE, [6:4] ARPROT,
                                            [11:8] ARQOS
@@ -72,3 +74,61 @@
  0x1C  ERROR_ADDR_LO    RO    0            error byte address bits [31:0]
  0x20  ERROR_ADDR_HI    RO    0            [7:0] error byte address bits [39:32]
  0x24  TILE_COUNT       RO    0            end-of-tile packet handshakes, wraps
+--- a/doc/integration.rst
++++ b/doc/integration.rst
+@@ -366,3 +366,55 @@
+ and so follows the workload: a workload that keeps every gate open draws about
+ release 1.1's figure. The grid and its straps are release 1.1's,
+ so the drop falls with the current.
++
++
++==============================
++11  Release 1.5
++==============================
++
++11.1  Outline, pins and supply
++------------------------------
++
++Release 1.5 is release 1.4 with the LOST bit of ERROR_STATUS and ID revision 2
++(Gardiner-PA Ports and Registers, sections 6 and 7.1), made as a metal-only
++change of release 1.4's layout. Every cell, filler included, keeps its master,
++place and orientation, and only signal wires and vias on M1 to M7 changed.
++Sign-off's frozen check compares ports, pins, pin order, outline, base layers,
++clock tree and the layers V7 to M9 with release 1.4's routed DEF and finds no
++change, so the die, the 784 signal pins, the M9 supply straps and the port
++budgets are release 1.4's (section 10). The netlist and the parasitics differ
++on 40 nets, and the top must take release 1.5's own views.
++
++11.2  Logic, spares and test
++----------------------------
++
++The LOST register and its next-state logic use a scan flop and seven gates of
++the spare group at the west edge, and the read data of ERROR_STATUS bit 4 and
++ID bits 8 and 9 five gates of the group at the south edge. The table gives
++the spares left in each group, which stay tied and free for a later change.
++
++=======================  =============================================================
++Group                    Spares left
++=======================  =============================================================
++west                     1 NAND2, 2 NOR2, 1 INV, 1 OAI21, 2 XOR2, 1 AND2, 1 SDFH
++south                    3 NAND2, 2 NOR2, 2 INV, 1 AO22, 2 XOR2, 2 SDFH
++each of the other four   3 NAND2, 3 NOR2, 3 INV, 2 AO22, 1 OAI21, 2 XOR2, 1 AND2, 2 SDFH
++=======================  =============================================================
++
++The LOST register is the west group's spare flop ``spare_west_16``, a sink of
++the ``clk`` tree as before. It is stitched into scan chain 0 between
++``u_decoder.report_beat_q[7]`` and ``u_fetch.entry_q[0][8]``, so chain 0
++holds 1,458 flops and the other chains keep release 1.4's lengths and order.
++Patterns must be generated on release 1.5's netlist. The clocks, the clock
++arrival at the port registers and the skew read as release 1.4's (sign-off
++run 36: mean arrival 250 ps at SS, 28 ps of skew).
++
++11.3  Timing and power
++----------------------
++
++Every new path keeps over 450 ps of setup at SS and over 80 ps of hold at FF
++in ``func``, and the stitched scan inputs 27 ps of hold at FF in ``shift``.
++The block's worst setup and hold (+66.7 and +14.7 ps) are release 1.4's. The
++block power on the workload and the static drop (54.36 mW, 1.122% on VDD,
++1.334% on VSS, estimates) read as release 1.4's to 0.001 mW, since the
++workload reports no error and the new logic stays quiet.
