@@ -99,6 +99,26 @@ gardiner_pa_lp,strip_triangles_per_cycle,1
 gardiner_pa_lp,synth_cells,43415
 gardiner_pa_lp,timed_endpoints,45092
 gardiner_pa_lp,wire_length_um,467275
+gardiner_pa_lp_eco,bench_lanes,3
+gardiner_pa_lp_eco,bench_list_cycles,1500
+gardiner_pa_lp_eco,bench_list_triangles,1500
+gardiner_pa_lp_eco,bench_strip_cycles,1504
+gardiner_pa_lp_eco,bench_strip_triangles,1504
+gardiner_pa_lp_eco,cell_area_um2,8032.59
+gardiner_pa_lp_eco,core_area_um2,26219.2
+gardiner_pa_lp_eco,die_area_um2,27665.5
+gardiner_pa_lp_eco,excepted_endpoints,1144
+gardiner_pa_lp_eco,exceptions,26
+gardiner_pa_lp_eco,hold_slack_ns,0.014692
+gardiner_pa_lp_eco,list_triangles_per_lane_bound,1
+gardiner_pa_lp_eco,max_delays_ns,1.176
+gardiner_pa_lp_eco,period_ns,1.176
+gardiner_pa_lp_eco,power_mw,54.3558
+gardiner_pa_lp_eco,setup_slack_ns,0.066693
+gardiner_pa_lp_eco,strip_triangles_per_cycle,1
+gardiner_pa_lp_eco,synth_cells,43222
+gardiner_pa_lp_eco,timed_endpoints,45096
+gardiner_pa_lp_eco,wire_length_um,467854
 gardiner_pa_reset_eco,bench_lanes,3
 gardiner_pa_reset_eco,bench_list_cycles,1500
 gardiner_pa_reset_eco,bench_list_triangles,1500
