@@ -281,15 +281,20 @@ A fresh clone at commit ``4385c95`` ran ``make -k signoff`` with the
 Makefile's defaults (eight layout threads, two sign-off lanes of seven threads)
 from 07:31, beside other work on the machine. It rebuilt all seven layouts and
 ran every own check, release 1.5's gate-level runs included, by 08:37. The
-sign-off runs then went in two lanes. The table gives the runs that had ended
-when this record was written, with each run's peak memory.
+sign-off runs then went in two lanes, and the whole build ended after 3 h 42
+min (make's exit 2, from run 37 alone). The table gives each run with its peak
+memory.
 
 =====  ========================================  ======  =========  ========  ===========
-Run    Configuration                             Layout  Verdict    Minutes   Peak (GB)
+Run    Configuration                             Layout  Verdict    Minutes   Peak (GiB)
 =====  ========================================  ======  =========  ========  ===========
 37     ``signoff/gardiner_pa_lp_eco.toml``       run 16  FAIL       64        22.7
 38     ``signoff/gardiner_pa_lp.toml``           run 15  PASS       37        18.7
 39     ``signoff/gardiner_pa_1g.toml``           run 10  PASS       42        19.7
+40     ``signoff/gardiner_pa_compact.toml``      run 12  PASS       37        18.2
+41     ``signoff/gardiner_pa_eco.toml``          run 8   PASS       31        15.9
+42     ``signoff/gardiner_pa_reset_eco.toml``    run 9   PASS       32        16.5
+43     ``signoff/gardiner_pa.toml``              run 7   PASS       23        12.6
 =====  ========================================  ======  =========  ========  ===========
 
 Run 37 failed by the run count alone, as run 36 had. Its peak of 22.7 GB on
