@@ -247,8 +247,8 @@ Target                              Builds or checks
 3  Sign-off runs, memory and schedule
 =====================================
 
-``make signoff`` builds the six layouts and their own checks one after the
-other on ``NUM_THREADS`` threads (8), and then runs the six whole sign-offs in
+``make signoff`` builds the seven layouts and their own checks one after the
+other on ``NUM_THREADS`` threads (8), and then runs the seven whole sign-offs in
 ``SIGNOFF_JOBS`` lanes side by side, each lane taking its runs in turn on
 ``SIGNOFF_THREADS`` threads. The number of lanes follows from memory:
 ``SIGNOFF_JOBS`` is ``SIGNOFF_MEMORY_GB`` (40, which leaves 8 GB of the
@@ -297,3 +297,12 @@ lanes would take about two hours, and the whole build about 2 h 40 min; this
 schedule has not yet been run whole. ``make signoff SIGNOFF_PEAK_GB=13``
 gives the three lanes of five threads that the clean build ran. The build
 needs no swap space.
+
+Release 1.5 added a seventh run, which the lanes take first. Both clean
+builds of release 1.5 ran on the default of two lanes of seven threads
+(``doc/releases.rst``, section 7.3): the 1.5 run peaked at 22.7 GiB in the
+first and 28.4 GiB in the second, and the machine's used memory, sampled every
+20 s, at 34.5 GB and 42.3 GiB. By the rule above, 28.4 GiB would set
+``SIGNOFF_PEAK_GB`` to 29 and one lane, which would take about four and a
+half hours of sign-off alone; the default was left at two lanes, and the
+shortfall is listed among the caveats.

@@ -250,10 +250,12 @@ The table gives every caveat in full, with the run or the file that shows it.
    * - Sign-off memory
      - ``make signoff`` starts ``SIGNOFF_MEMORY_GB / SIGNOFF_PEAK_GB`` runs
        at once, and the default of 20 GB a run gives two lanes of seven
-       threads. The clean build of release 1.5 ran on that default and
-       measured release 1.5's run at 22.7 GiB on seven threads, above the 20
-       GB that the default assumes. The two lanes together took at most 34.5
-       GB of the machine's 47 GB, because the runs' peaks did not meet.
+       threads. Both clean builds of release 1.5 ran on that default and
+       measured release 1.5's run at 22.7 GiB (run 37) and 28.4 GiB (run 46)
+       on seven threads, above the 20 GB that the default assumes. The two
+       lanes together took at most 34.5 GB of the machine's 47 GB in the
+       first build and 42.3 GiB in the second, when runs 46 and 48 met.
+       The default and the order of the runs in the lanes were not changed.
      - ``doc/releases.rst``, section 7.3
    * - 1.5 bench
      - The lost_errors run cannot see at the ports whether two error reports
@@ -263,6 +265,13 @@ The table gives every caveat in full, with the run or the file that shows it.
        would only shift that distance by one. The run also assumes fixed
        internal latencies with nothing else in flight.
      - ``tb/README.rst`` of release 1.5's copy, section 2.4
+   * - 1.5 documents
+     - Release 1.5's patch of the specification changes the interface's
+       section 6 and register map, but not its table of conflicts (section
+       10), whose rows for two errors in one cycle and for a clear meeting a
+       report do not name LOST. ``doc/plan.rst``'s list of runs predates the
+       lost_errors test, which runs within the errors run.
+     - ``eco/lost/spec.patch``, ``doc/plan.rst``
    * - CI floorplan checks
      - In CI the floorplan checks of the grade and the derivative hold their
        pin order and the macros of the grade against the frozen placement of

@@ -265,39 +265,66 @@ hand-off views are built by ``make lp-eco-views`` into
 7.2  Sign-off
 -------------
 
-Sign-off run 36 on the working build and run 37 of the clean build below
-passed 29 checks each, the frozen check among them (ports, pins, pin order,
-outline, base layers, clock tree and V7 to M9 unchanged against release 1.4),
-with the equivalence of the routed netlist with the copy's synthesis, the rtl
-check, all eleven faults, 29 of 30 mutants and every bench run. Both failed
-one item of the design check: the bench's run list holds 13 runs, and
-sign-off takes at most 12. The lost_errors run is the thirteenth. Release 1.5
-is therefore not signed off.
+Sign-off run 36 on the working build and run 37 of the first clean build
+(section 7.3) passed 29 checks each, the frozen check among them (ports, pins,
+pin order, outline, base layers, clock tree and V7 to M9 unchanged against
+release 1.4), with the equivalence of the routed netlist with the copy's
+synthesis, the rtl check, all eleven faults, 29 of 30 mutants and every bench
+run. Both failed one item of the design check: the bench's run list held 13
+runs, and sign-off takes at most 12. The lost_errors run was the thirteenth.
 
-7.3  Clean build
-----------------
+Commit ``def28c7`` runs the lost_errors test within the errors run: the copy's
+testbench takes ``+then=NAME``, which makes the first test's end checks, resets
+the core, forgets the first case and runs NAME from its own case, knobs and
+seeds (``tb/README.rst`` of the copy, section 2). The run list keeps twelve
+runs and every check of both tests. The chained run fails on release 1.4's
+RTL (37 errors) and on each of the four faults of LOST and ID, and lost_errors
+alone still serves the must-fail targets (``runs/019_release_1_5.rst``,
+section 1). At that commit the clean build's run 46 gave SIGNOFF PASS on
+``gardiner_pa_lp_eco`` with 30 checks, the design check's 14 items among
+them, and the same figures as run 36.
+
+7.3  Clean builds
+-----------------
 
 A fresh clone at commit ``4385c95`` ran ``make -k signoff`` with the
 Makefile's defaults (eight layout threads, two sign-off lanes of seven threads)
 from 07:31, beside other work on the machine. It rebuilt all seven layouts and
-ran every own check, release 1.5's gate-level runs included, by 08:37. The
-sign-off runs then went in two lanes, and the whole build ended after 3 h 42
-min (make's exit 2, from run 37 alone). The table gives each run with its peak
-memory.
+ran every own check, release 1.5's gate-level runs included, by 08:37, and the
+whole build ended after 3 h 42 min (make's exit 2, from run 37 alone): runs
+38 to 43 passed, and run 37 failed by the run count alone.
+
+A second fresh clone, at ``def28c7``, ran ``make -k signoff`` with the same
+defaults from 17:15, beside partial run 44 for its first 18 minutes and the
+release run (section 7.4) from 19:51. It rebuilt all seven layouts and their own checks by 18:15, and
+the whole build ended after 4 h 0 min with make's exit 0. The table gives
+each run with its peak memory.
 
 =====  ========================================  ======  =========  ========  ===========
 Run    Configuration                             Layout  Verdict    Minutes   Peak (GiB)
 =====  ========================================  ======  =========  ========  ===========
-37     ``signoff/gardiner_pa_lp_eco.toml``       run 16  FAIL       64        22.7
-38     ``signoff/gardiner_pa_lp.toml``           run 15  PASS       37        18.7
-39     ``signoff/gardiner_pa_1g.toml``           run 10  PASS       42        19.7
-40     ``signoff/gardiner_pa_compact.toml``      run 12  PASS       37        18.2
-41     ``signoff/gardiner_pa_eco.toml``          run 8   PASS       31        15.9
-42     ``signoff/gardiner_pa_reset_eco.toml``    run 9   PASS       32        16.5
-43     ``signoff/gardiner_pa.toml``              run 7   PASS       23        12.6
+46     ``signoff/gardiner_pa_lp_eco.toml``       run 16  PASS       80        28.4
+47     ``signoff/gardiner_pa_lp.toml``           run 15  PASS       31        18.6
+48     ``signoff/gardiner_pa_1g.toml``           run 10  PASS       32        20.3
+49     ``signoff/gardiner_pa_compact.toml``      run 12  PASS       33        17.9
+50     ``signoff/gardiner_pa_eco.toml``          run 8   PASS       32        17.5
+51     ``signoff/gardiner_pa_reset_eco.toml``    run 9   PASS       42        15.5
+52     ``signoff/gardiner_pa.toml``              run 7   PASS       25        12.1
 =====  ========================================  ======  =========  ========  ===========
 
-Run 37 failed by the run count alone, as run 36 had. Its peak of 22.7 GB on
-seven threads is above the 20 GB a run that the sign-off memory default
-assumes, but the two lanes together took at most 34.5 GB of the machine's
-47 GB, because the runs' peaks did not meet.
+Run 46 peaked at 28.4 GiB on seven threads, against 22.7 GiB for run 37, and
+the machine's used memory reached 42.3 GiB (43,324 MiB) of its 47 GiB at 19:01, when
+runs 46 and 48 ran side by side. The sign-off memory default of 20 GB a run
+is below run 46's peak; the schedule held, but with little room (caveats).
+
+7.4  Release run
+----------------
+
+With run 46's figures recorded, ``signoff run signoff/gardiner_pa_lp_eco.toml
+-j 6 --release`` ran in the same clone from 19:51 to 21:22, beside the last
+three runs of the clean build's first lane, with nothing in ``signoff/pending``.
+Sign-off run 53 gave SIGNOFF PASS with 31 checks, its record check comparing
+22 figures with the rows that run 46 wrote, in 90 minutes with at most 25.7
+GiB. ``make lp-eco-views`` then wrote release 1.5's GDS, LEF, netlist, SPEF
+and SDC and the Liberty of each corner into ``build/lp-eco/handoff`` of that
+clone (``runs/019_release_1_5.rst``).

@@ -105,6 +105,9 @@ Records:
   release run of release 1.4.
 - ``018_lost_eco.rst``: release 1.5's metal-only ECO on run 15, its spares,
   changed nets, timing, own checks and sign-off runs 36 and 37.
+- ``019_release_1_5.rst``: release 1.5's bench run list cut to twelve, sign-off
+  runs 44 to 53, the clean ``make signoff`` of all seven layouts and the
+  release run of release 1.5.
 
 ``layout.png`` is ``build/lp/flow/routed.png`` of run 15 (``make
 lp-route``), reduced to 560 pixels with ImageMagick (``convert -resize 560x
