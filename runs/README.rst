@@ -115,4 +115,7 @@ lp-route``), reduced to 560 pixels with ImageMagick (``convert -resize 560x
 run 12 (``make compact-route``), reduced the same way. ``layout_1g.png`` is ``build/grade/flow/routed.png`` of
 run 10 (``make grade-route``) and ``layout_850.png`` is
 ``build/eco-reset/flow/routed.png`` of run 9 (``make eco-reset``), reduced the
-same way.
+same way. ``layout_lost_eco.png`` is ``build/lp-eco/layout/routed.png`` of run
+16 (``make lp-eco``), from the clean build of commit ``def28c7``, reduced the
+same way; its cells and power straps are run 15's, and only signal wires of
+M1 to M7 differ.
