@@ -76,10 +76,12 @@ Lane   Checks                Steps
 
 The lanes take 4, 1, 2, 2, 2, 2 and 2 threads, 15 in all.
 
-On a fresh clone of commit ``d805164``, with an empty home folder and
-nothing else running on the machine, ``.ci/run`` passed all 39 steps in 14
-min 10 s (``runs/017_release_1_4.rst``, section 4). Lane 1, whose sign-off
-run holds the coverage and mutant checks, is the longest at 847 s. Earlier
+On a fresh clone of commit ``def28c7``, with an empty home folder and
+nothing else running on the machine, ``.ci/run`` passed all 42 steps in 18
+min 19 s, lane 7 being the longest at 1,096 s (``runs/019_release_1_5.rst``,
+section 4). Before release 1.5's lane, at commit ``d805164``, it passed 39
+steps in 14 min 10 s, its lane 1 the longest at 847 s
+(``runs/017_release_1_4.rst``, section 4). Earlier
 timings of the landing checks (66 minutes beside the clean ``make signoff`` of
 release 1.3, and 19 minutes with three failing steps) were not taken on an
 idle machine.

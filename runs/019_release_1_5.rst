@@ -127,3 +127,23 @@ about 15 s: ``gardiner_pa.gds`` (98.7 MB, sha256 ``fef117d63b0bf570...``, the
 routed ECO's), ``gardiner_pa.lef``, ``gardiner_pa.v`` (sha256
 ``0c2426cd237df3a8...``), the Liberty and SPEF of SS, TT and FF, and the
 ``func`` and ``shift`` SDC with the model copy of ``func``.
+
+
+4  Landing checks
+=================
+
+``.ci/run`` was timed on a fresh clone of commit ``def28c7`` after the clean
+build and the release run had ended, with nothing else running on the machine
+and its environment emptied but for ``PATH`` and ``HOME``, which named an
+empty folder (``env -i``). It passed all 42 steps in 18 min 19 s of
+wall-clock time and 5,973 s of CPU time, with at most 2.1 GB in one process.
+Release 1.5's lane is the longest, its sign-off steps on two threads:
+
+.. code-block:: text
+
+   pass  ci-function  (624 s)
+   pass  ci-lp-eco-function  (1044 s)
+   pass  lp-eco-bench-release  (52 s)
+   lanes: 7 side by side, 1096 s in all
+   42 passed, 0 failed
+           Elapsed (wall clock) time (h:mm:ss or m:ss): 18:18.90
