@@ -184,7 +184,8 @@ equiv, rtl, frozen, slack (+66.7 ps setup at SS, +14.7 ps hold at FF), power
 the lost_errors run that the release added; sign-off takes at most twelve runs
 of a bench. The fix is to run the directed sequence within an existing run's
 entry without dropping any run's checks, which was not finished in this
-record. Release 1.5 is not signed off until a whole run passes.
+record. Release 1.5 is not signed off until a whole run passes; the change
+and the runs that then passed (46 and 53) are in ``019_release_1_5.rst``.
 
 The shift mode's worst setup at SS fell from +397.2 to +285.7 ps, on a
 crossing path through the clear decode whose AND4x1 now drives the branch to
