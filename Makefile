@@ -27,6 +27,7 @@ include flow/flow.mk
 include flow/vt_stages.mk
 include flow/checks/checks.mk
 include eco/reset/reset.mk
+include eco/record/record.mk
 include flow/reset_eco.mk
 include flow/views.mk
 include tools/equiv.mk
@@ -152,7 +153,8 @@ signoff: signoff-builds
 	    "$(SIGNOFF_LANES)"
 	LANES_DIR=build/signoff-lanes scripts/ci_steps.sh $(SIGNOFF_LANES)
 
-signoff-builds: route own-checks eco eco-checks eco-reset reset-eco-checks grade-route grade-design grade-checks \
+signoff-builds: route own-checks eco eco-checks eco-reset reset-eco-checks record-path-model record-path-bench-release \
+                grade-route grade-design grade-checks \
                 check-floorplan-grade check-floorplan-grade-bad compact-route compact-design compact-checks \
                 lp-route lp-design lp-checks lp-enable-check lp-enable-check-bad lp-eco lp-eco-design lp-eco-synth \
                 lp-eco-checks

@@ -9,14 +9,15 @@ CI_ECO_FUNCTION      = lock,design,bench
 
 # Seven lanes run side by side, with 15 threads in all: the RTL's function
 # checks, the sources of both ECOs, the frozen flow through placement with its
-# checks, the 1.0 GHz grade, the compact derivative and the low-power release
-# through placement, and release 1.5's sources. Each lane's steps run in
+# checks, the 1.0 GHz grade with the mended copy's model and must-fail runs,
+# the compact derivative and the low-power release through placement, and
+# release 1.5's sources. Each lane's steps run in
 # order. The floorplan checks of the later layouts read the frozen placement
 # of the third lane, which is its first step, done minutes before theirs.
 CI_LANES             = 4:model-test,cases-check,ci-function \
                        1:eco-src,eco-model,ci-eco-function,eco-bench-frozen,eco-reset-src,ci-reset-eco-function,eco-reset-bench-release \
                        2:place,check-flow,check-flow-bad,check-floorplan,check-floorplan-bad,equiv,ci-early \
-                       2:grade-design,ci-grade-function,grade-place,grade-equiv-placed,grade-early,check-floorplan-grade-placed \
+                       2:record-path-model,record-path-bench-release,grade-design,ci-grade-function,grade-place,grade-equiv-placed,grade-early,check-floorplan-grade-placed \
                        2:compact-design,ci-compact-function,compact-place,compact-check-flow,compact-equiv-placed,compact-early,check-floorplan-compact-placed \
                        2:lp-design,ci-lp-function,lp-enable-check,lp-enable-check-bad,lp-place,lp-check-flow,lp-equiv-placed,lp-early,check-floorplan-lp-placed \
                        2:lp-eco-design,ci-lp-eco-function,lp-eco-bench-release
@@ -27,11 +28,11 @@ CI_LANES             = 4:model-test,cases-check,ci-function \
 # The patched copies are made once before the lanes start. Every lane then
 # takes them as they are (make -o), since two makes that hash a copy's inputs
 # at once trip over each other's scratch file.
-CI_COPIES            = build/eco/inputs.sha256 build/eco-reset/inputs.sha256 build/lp/inputs.sha256 \
-                       build/lp-eco/inputs.sha256
+CI_COPIES            = build/eco/inputs.sha256 build/eco-reset/inputs.sha256 build/record-path/inputs.sha256 \
+                       build/lp/inputs.sha256 build/lp-eco/inputs.sha256
 
 ci:
-	$(MAKE) --no-print-directory eco-src eco-reset-src lp-src lp-eco-src
+	$(MAKE) --no-print-directory eco-src eco-reset-src record-path-src lp-src lp-eco-src
 	LANES_MAKE_ARGS="$(addprefix -o ,$(CI_COPIES))" scripts/ci_steps.sh $(CI_LANES)
 
 # ---------------------------------------------------------------- sign-off, sources only

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # compact.mk : targets of the compact derivative
 # ----------------------------------------------------------------------------
-# The derivative is release 1.1's function, the twice-patched copy that
-# eco/reset/reset.mk writes, laid out again from synthesis to GDS at 850 MHz in
+# The derivative is release 1.1's function with the record-path mend, the copy
+# that eco/record/record.mk writes, laid out again from synthesis to GDS at 850 MHz in
 # a smaller die with release 1.1's pins and pin order. Its stages are the
 # frozen flow's, run by make with GRADE=compact into build/compact
 # (compact/settings.mk).
@@ -16,7 +16,7 @@ COMPACT_DESIGN        = $(COMPACT_BUILD)/design.json
 COMPACT_PERIOD_NS     = 1.176
 COMPACT_MAKE          = $(MAKE) --no-print-directory GRADE=compact
 
-COMPACT_RESET         = RESET_BUILD=$(COMPACT_BUILD)/reset RESET_BENCH=$(RESET_ECO_SRC)/tests/reset/reset_x_tb.sv \
+COMPACT_RESET         = RESET_BUILD=$(COMPACT_BUILD)/reset RESET_BENCH=$(RECORD_SRC)/tests/reset/reset_x_tb.sv \
                         RESET_PASS="$(RESET_ECO_RESET_PASS)"
 COMPACT_SCAN          = SCAN_BUILD=$(COMPACT_BUILD)/scan SCAN_PLACED_DB=$(COMPACT_ROUTED_DB)
 
@@ -33,11 +33,12 @@ COMPACT_GATE_RTL      = $(abspath $(SIM_KIT_CELLS) $(COMPACT_BUILD)/scan/good/ne
 ifneq ($(GRADE),compact)
 
 # ---------------------------------------------------------------- sources
-compact-src: eco-reset-src
+compact-src: record-path-src
 
-compact-design: eco-reset-src
-	@$(PYTHON) grade/design_json.py $(RESET_ECO_SRC)/design.json $(COMPACT_DESIGN) \
-	    --period-ns $(COMPACT_PERIOD_NS) --config compact/settings.mk --sdc compact/func.sdc
+compact-design: record-path-src
+	@$(PYTHON) grade/design_json.py $(RECORD_SRC)/design.json $(COMPACT_DESIGN) \
+	    --period-ns $(COMPACT_PERIOD_NS) --config compact/settings.mk --sdc compact/func.sdc \
+	    --copy $(RESET_ECO_SRC) $(RECORD_SRC)
 
 # ---------------------------------------------------------------- layout
 compact-synth: compact-src
@@ -81,7 +82,7 @@ compact-check-flow: compact-place
 	$(COMPACT_MAKE) check-flow
 
 compact-workload: compact-scan-shift
-	@$(RESET_ECO_BENCH) bench-run-workload BENCH_DIR=$(abspath $(COMPACT_GATE_BENCH)) \
+	@$(RECORD_BENCH) bench-run-workload BENCH_DIR=$(abspath $(COMPACT_GATE_BENCH)) \
 	    BENCH_RTL="$(COMPACT_GATE_RTL)" BENCH_KIT_CELLS= BENCH_PERIOD=$(COMPACT_PERIOD_NS)
 	@grep '^FIGURE' $(COMPACT_GATE_BENCH)/logs/workload.log
 

@@ -10,9 +10,9 @@ COMPACT_DIR                    =  build/compact
 FLOW_BUILD                     =  $(COMPACT_DIR)/flow
 
 # ----------------------------------------------------------------------------
-# Design: release 1.1's twice-patched copy, the derivative's constraints
+# Design: release 1.1's copy with the record-path mend, the derivative's constraints
 # ----------------------------------------------------------------------------
-COMPACT_RTL_DIR                =  build/eco-reset/src/rtl
+COMPACT_RTL_DIR                =  build/record-path/src/rtl
 export RTL_FILES               := $(COMPACT_RTL_DIR)/$(notdir $(RTL_PACKAGE)) \
                                   $(filter-out %/$(notdir $(RTL_PACKAGE)),$(sort $(wildcard $(COMPACT_RTL_DIR)/*.sv)))
 export SDC_FUNC                =  compact/func.sdc

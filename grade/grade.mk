@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # grade.mk : targets of the 1.0 GHz grade
 # ----------------------------------------------------------------------------
-# The grade is release 1.1's function, the twice-patched copy that
-# eco/reset/reset.mk writes, built again from synthesis to GDS at a 1.0 ns
+# The grade is release 1.1's function with the record-path mend, the copy that
+# eco/record/record.mk writes, built again from synthesis to GDS at a 1.0 ns
 # clock in the same outline, pins and pin order. Its stages are the frozen
 # flow's, run by make with GRADE=1g into build/grade (grade/settings.mk).
 
@@ -16,7 +16,7 @@ GRADE_PERIOD_NS     = 1.0
 GRADE_MAKE          = $(MAKE) --no-print-directory GRADE=1g
 
 # The copy's four-state reset bench also checks the gated outputs.
-GRADE_RESET_BENCH   = $(RESET_ECO_SRC)/tests/reset/reset_x_tb.sv
+GRADE_RESET_BENCH   = $(RECORD_SRC)/tests/reset/reset_x_tb.sv
 GRADE_RESET         = RESET_BUILD=$(GRADE_BUILD)/reset RESET_BENCH=$(GRADE_RESET_BENCH) \
                       RESET_PASS="$(RESET_ECO_RESET_PASS)"
 GRADE_SCAN          = SCAN_BUILD=$(GRADE_BUILD)/scan SCAN_PLACED_DB=$(GRADE_ROUTED_DB)
@@ -33,11 +33,11 @@ GRADE_GATE_RTL      = $(abspath $(SIM_KIT_CELLS) $(GRADE_BUILD)/scan/good/netlis
 ifneq ($(GRADE),1g)
 
 # ---------------------------------------------------------------- sources
-grade-src: eco-reset-src
+grade-src: record-path-src
 
-grade-design: eco-reset-src
-	@$(PYTHON) grade/design_json.py $(RESET_ECO_SRC)/design.json $(GRADE_DESIGN) --period-ns $(GRADE_PERIOD_NS) \
-	    --config grade/settings.mk --sdc grade/func.sdc
+grade-design: record-path-src
+	@$(PYTHON) grade/design_json.py $(RECORD_SRC)/design.json $(GRADE_DESIGN) --period-ns $(GRADE_PERIOD_NS) \
+	    --config grade/settings.mk --sdc grade/func.sdc --copy $(RESET_ECO_SRC) $(RECORD_SRC)
 
 # ---------------------------------------------------------------- layout
 grade-synth: grade-src
@@ -67,7 +67,7 @@ grade-equiv-placed: grade-place
 	$(GRADE_MAKE) equiv EQUIV_BUILD=$(GRADE_BUILD)/equiv-placed
 
 grade-workload: grade-scan-shift
-	@$(RESET_ECO_BENCH) bench-run-workload BENCH_DIR=$(abspath $(GRADE_GATE_BENCH)) \
+	@$(RECORD_BENCH) bench-run-workload BENCH_DIR=$(abspath $(GRADE_GATE_BENCH)) \
 	    BENCH_RTL="$(GRADE_GATE_RTL)" BENCH_KIT_CELLS= BENCH_PERIOD=$(GRADE_PERIOD_NS)
 	@grep '^FIGURE' $(GRADE_GATE_BENCH)/logs/workload.log
 

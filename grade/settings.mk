@@ -10,9 +10,9 @@ GRADE_DIR                      =  build/grade
 FLOW_BUILD                     =  $(GRADE_DIR)/flow
 
 # ----------------------------------------------------------------------------
-# Design: release 1.1's twice-patched copy, the grade's constraints
+# Design: release 1.1's copy with the record-path mend, the grade's constraints
 # ----------------------------------------------------------------------------
-GRADE_RTL_DIR                  =  build/eco-reset/src/rtl
+GRADE_RTL_DIR                  =  build/record-path/src/rtl
 export RTL_FILES               := $(GRADE_RTL_DIR)/$(notdir $(RTL_PACKAGE)) \
                                   $(filter-out %/$(notdir $(RTL_PACKAGE)),$(sort $(wildcard $(GRADE_RTL_DIR)/*.sv)))
 export SDC_FUNC                =  grade/func.sdc

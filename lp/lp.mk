@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # lp.mk : targets of the low-power release
 # ----------------------------------------------------------------------------
-# The release is release 1.1's twice-patched copy with the macro clock gates
-# of lp/rtl.patch, laid out again from synthesis to GDS at 850 MHz in release
+# The release is release 1.1's copy with the record-path mend and the macro
+# clock gates of lp/rtl.patch, laid out again from synthesis to GDS at 850 MHz in release
 # 1.1's outline, pins and macro places. Its stages are the frozen flow's, run
 # by make with GRADE=lp into build/lp (lp/settings.mk), with its own clock
 # tree stage.
@@ -21,7 +21,7 @@ LP_MAKE             = $(MAKE) --no-print-directory GRADE=lp
 # stay at this path.
 LP_PATCHES          = lp/rtl.patch lp/spec.patch
 LP_FAULTS           = $(sort $(wildcard lp/faults/*.patch))
-LP_RELEASE_FAULTS   = $(sort $(wildcard eco/reset/faults/*.patch))
+LP_RELEASE_FAULTS   = $(sort $(wildcard eco/reset/faults/*.patch)) $(RECORD_FAULTS)
 
 LP_RESET            = RESET_BUILD=$(LP_BUILD)/reset RESET_BENCH=$(LP_SRC)/tests/reset/reset_x_tb.sv \
                       RESET_PASS="$(RESET_ECO_RESET_PASS)"
@@ -42,32 +42,33 @@ LP_GATE_RTL         = $(abspath $(SIM_KIT_CELLS) $(LP_BUILD)/scan/good/netlist.v
 ifneq ($(GRADE),lp)
 
 # ---------------------------------------------------------------- patched copy
-# The copy is release 1.1's copy with this release's patches, made again
-# only when a patch or the copy below it changes in content. Release 1.1's
+# The copy is the mended copy with this release's patches, made again only
+# when a patch or the copy below it changes in content. The mended copy's
 # fault patches are rewritten to plant their faults in this copy.
 lp-src: $(LP_SRC)/.patched
 
-$(LP_BUILD)/inputs.sha256: $(RESET_ECO_SRC)/.patched FORCE
+$(LP_BUILD)/inputs.sha256: $(RECORD_SRC)/.patched FORCE
 	@mkdir -p $(@D)
-	@{ cat $(RESET_ECO_DIR)/inputs.sha256; sha256sum $(LP_PATCHES) $(LP_RELEASE_FAULTS); } > $@.new
+	@{ cat $(RECORD_BUILD)/inputs.sha256; sha256sum $(LP_PATCHES) $(LP_RELEASE_FAULTS); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(LP_SRC)/.patched: $(LP_BUILD)/inputs.sha256
 	rm -rf $(LP_SRC) $(LP_BUILD)/faults
 	mkdir -p $(LP_SRC) $(LP_BUILD)/faults
-	cp -r $(RESET_ECO_SRC)/. $(LP_SRC)/
+	cp -r $(RECORD_SRC)/. $(LP_SRC)/
 	rm -f $(LP_SRC)/.patched
 	for patch in $(LP_PATCHES); do \
 	  echo "apply $$patch"; \
 	  patch -p1 -F0 -s --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; \
 	done
 	for fault in $(LP_RELEASE_FAULTS); do \
-	  sed 's#build/eco-reset/src/#$(LP_SRC)/#g' $$fault > $(LP_BUILD)/faults/$$(basename $$fault); \
+	  sed 's#build/eco-reset/src/#$(LP_SRC)/#g; s#$(RECORD_SRC)/#$(LP_SRC)/#g' $$fault \
+	    > $(LP_BUILD)/faults/$$(basename $$fault); \
 	done
 	touch $@
 
 lp-design: lp-src
-	@$(PYTHON) grade/design_json.py $(RESET_ECO_SRC)/design.json $(LP_DESIGN) --period-ns $(LP_PERIOD_NS) \
+	@$(PYTHON) grade/design_json.py $(LP_SRC)/design.json $(LP_DESIGN) --period-ns $(LP_PERIOD_NS) \
 	    --config lp/settings.mk --sdc lp/func.sdc --copy $(RESET_ECO_SRC) $(LP_SRC)
 
 # ---------------------------------------------------------------- bench and enable shares
@@ -97,7 +98,7 @@ lp-shares: eco-reset-src lp-src
 # high must find its gate's enable high. The copy with a bank gate that
 # misses the fill write must fail the check.
 LP_CHECK_RUNS       = workload random_a random_b backpressure errors registers resets conflicts latency \
-                      decoder_edges negative_deltas reset_outputs
+                      decoder_edges negative_deltas reset_outputs window_refill masked_walk
 LP_CHECK_FAULT      = lp/faults/bank_fill_missed.patch
 
 # $(call lp_enable_check,SOURCES,BUILD,PASS COMMAND)

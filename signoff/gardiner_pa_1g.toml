@@ -2,9 +2,10 @@
 # gardiner_pa_1g.toml : sign-off configuration of the 1.0 GHz grade
 # ----------------------------------------------------------------------------
 
-# The design is release 1.1's twice-patched copy that make eco-reset-src
-# writes, with clk at 1.0 ns: make grade-design writes its design.json from the
-# copy's (grade/design_json.py), which names every file from the project's root.
+# The design is release 1.1's copy with the record-path mend, which make
+# record-path-src writes, with clk at 1.0 ns: make grade-design writes its
+# design.json from the copy's (grade/design_json.py), which names every file
+# from the project's root.
 include = "signoff/gardiner_pa_1g.limits.toml"
 design  = "build/grade/design.json"
 
@@ -101,24 +102,34 @@ to     = ["u_reg_port.rdata_q"]
 reason = "held until the request falls; the clk_reg side loads it only once its acknowledge synchronizer shows the acknowledge"
 
 # ---------------------------------------------------------------- faults
-# The patch takes the gate out of the copy's reset_gate, so make eco-reset-src
-# must have run.
+# The mend's own faults plant their changes in the mended copy, so make
+# record-path-src must have run.
 [[fault]]
-patch = "eco/reset/faults/ungated_outputs.patch"
+patch = "eco/record/faults/window_four_beats.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/record/faults/walk_before_next.patch"
+fails = "bench"
+
+# Release 1.1's faults, which make record-path-src rewrites to plant them in
+# the mended copy. The gate is taken out of the copy's reset_gate.
+[[fault]]
+patch = "build/record-path/faults/ungated_outputs.patch"
 fails = "bench:run/test=reset_outputs,case=resets,case_dir=cases"
 
 # The acknowledge register resets high, so reg_ack would rise with rst_reg_n.
 [[fault]]
-patch = "eco/reset/faults/reg_ack_reset_high.patch"
+patch = "build/record-path/faults/reg_ack_reset_high.patch"
 fails = "bench:run/test=reset_outputs,case=resets,case_dir=cases"
 
 # The register port ignores a request that is high as its reset is released.
 [[fault]]
-patch = "eco/reset/faults/stale_request.patch"
+patch = "build/record-path/faults/stale_request.patch"
 fails = "bench:run/test=reset_outputs,case=resets,case_dir=cases"
 
 # The core holds tile_cmd_ready low while a command offered at its reset's
 # release stays valid.
 [[fault]]
-patch = "eco/reset/faults/stale_command.patch"
+patch = "build/record-path/faults/stale_command.patch"
 fails = "bench:run/test=reset_outputs,case=resets,case_dir=cases"

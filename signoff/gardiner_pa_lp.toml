@@ -2,10 +2,11 @@
 # gardiner_pa_lp.toml : sign-off configuration of the low-power release
 # ----------------------------------------------------------------------------
 
-# The design is release 1.1's twice-patched copy with the macro clock gates,
-# which make lp-src writes to build/lp/src, at release 1.1's clocks: make
-# lp-design writes its design.json from release 1.1's (grade/design_json.py),
-# naming the copy's files and the release's constraints.
+# The design is release 1.1's copy with the record-path mend and the macro
+# clock gates, which make lp-src writes to build/lp/src, at release 1.1's
+# clocks: make lp-design writes its design.json from the copy's
+# (grade/design_json.py), naming the copy's files and the release's
+# constraints.
 include = "signoff/gardiner_pa_lp.limits.toml"
 design  = "build/lp/design.json"
 
@@ -116,8 +117,18 @@ fails = "bench"
 patch = "lp/faults/ring_write_by_read.patch"
 fails = "bench"
 
-# Release 1.1's faults, which make lp-src rewrites to plant them in this copy.
-# The gate is taken out of the copy's reset_gate.
+# The mended copy's faults, which make lp-src rewrites to plant them in this
+# copy.
+[[fault]]
+patch = "build/lp/faults/window_four_beats.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp/faults/walk_before_next.patch"
+fails = "bench"
+
+# Release 1.1's faults, rewritten in the same way. The gate is taken out of
+# the copy's reset_gate.
 [[fault]]
 patch = "build/lp/faults/ungated_outputs.patch"
 fails = "bench:run/test=reset_outputs,case=resets,case_dir=cases"

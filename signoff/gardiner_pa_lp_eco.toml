@@ -121,8 +121,16 @@ fails = "bench"
 patch = "eco/lost/faults/id_revision_1.patch"
 fails = "bench"
 
-# Release 1.4's faults, which make lp-eco-src rewrites to plant them in this
-# copy.
+# Release 1.4's faults and those of the mended copy below it, which make
+# lp-eco-src rewrites to plant them in this copy.
+[[fault]]
+patch = "build/lp-eco/faults/window_four_beats.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/lp-eco/faults/walk_before_next.patch"
+fails = "bench"
+
 [[fault]]
 patch = "build/lp-eco/faults/bank_fill_missed.patch"
 fails = "bench"

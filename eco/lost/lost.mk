@@ -11,7 +11,8 @@ LOST_DESIGN         = $(LOST_BUILD)/design.json
 LOST_CONFIG         = signoff/gardiner_pa_lp_eco.toml
 LOST_PATCHES        = eco/lost/rtl.patch eco/lost/spec.patch eco/lost/verification.patch eco/lost/reset.patch
 LOST_FAULTS         = $(sort $(wildcard eco/lost/faults/*.patch))
-LOST_RELEASE_FAULTS = $(sort $(wildcard lp/faults/*.patch)) $(sort $(wildcard eco/reset/faults/*.patch))
+LOST_RELEASE_FAULTS = $(sort $(wildcard lp/faults/*.patch)) $(sort $(wildcard eco/reset/faults/*.patch)) \
+                      $(RECORD_FAULTS)
 
 LOST_ECO_RESULTS    = $(LOST_BUILD)/layout
 LOST_ECO_REPORTS    = $(LOST_ECO_RESULTS)/reports
@@ -63,7 +64,7 @@ $(LOST_SRC)/.patched: $(LOST_BUILD)/inputs.sha256
 	  patch -p1 -F0 -s --no-backup-if-mismatch -d $(LOST_SRC) < $$patch || exit 1; \
 	done
 	for fault in $(LOST_RELEASE_FAULTS); do \
-	  sed 's#build/lp/src/#$(LOST_SRC)/#g; s#build/eco-reset/src/#$(LOST_SRC)/#g' $$fault \
+	  sed 's#build/lp/src/#$(LOST_SRC)/#g; s#build/eco-reset/src/#$(LOST_SRC)/#g; s#$(RECORD_SRC)/#$(LOST_SRC)/#g' $$fault \
 	    > $(LOST_BUILD)/faults/$$(basename $$fault); \
 	done
 	touch $@
