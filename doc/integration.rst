@@ -76,6 +76,26 @@ requester on the register port must run on the same ``clk_reg`` that
 the block receives, or on a phase of it if the GPU derives it by division. In
 scan shift both clocks run at 100 MHz.
 
+The ``clk_reg`` tree is held to the same limits, from the ``clk_reg`` pin to
+each of its 80 flops, which are placed in the core's bottom rows along the
+south edge, within 66 um of that pin. The table gives both trees as the clock
+check measures them at SS with extracted routes, on the routed databases of
+the frozen block and releases 1.0 and 1.1. Insertion is counted from each
+clock's own pin and skew among that clock's own sinks.
+
+====================  ===========================  ===========================  ===============================
+Figure                Frozen                       Release 1.0                  Release 1.1
+====================  ===========================  ===========================  ===============================
+Insertion, clk        274 to 308 ps (mean 287 ps)  274 to 308 ps (mean 287 ps)  274 to 308 ps (mean 287 ps)
+Skew, clk             33.1 ps                      33.1 ps                      33.1 ps
+Insertion, clk_reg    82 to 84 ps (mean 83 ps)     82 to 84 ps (mean 83 ps)     82 to 84 ps (mean 83 ps)
+Skew, clk_reg         2.3 ps                       2.3 ps                       2.3 ps
+Make target           ``make check-clock``         ``make check-eco-clock``     ``make check-reset-eco-clock``
+====================  ===========================  ===========================  ===============================
+
+Each target writes its figures to ``clock_check.log`` in ``build/flow/logs``,
+``build/eco/flow/logs`` and ``build/eco-reset/flow/logs`` respectively.
+
 
 ============
 3  Resets

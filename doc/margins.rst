@@ -107,7 +107,9 @@ paths at SS; its output setup figures were not read per output.
 ===============
 
 The block's ``clk`` tree must reach every flop and SRAM clock pin within 350 ps
-with at most 80 ps of skew. The table gives the sign-off figures at SS and the
+with at most 80 ps of skew, and the ``clk_reg`` tree its 80 flops within the
+same limits. Insertion is counted from each clock's own pin and skew among
+that clock's own sinks. The table gives the sign-off figures at SS and the
 project's own check (``make check-clock``, ``make check-eco-clock``, ``make
 check-reset-eco-clock``, ``make grade-checks``, ``make compact-checks`` and
 ``make lp-checks``) on the extracted routes at SS. In release 1.4 the own
@@ -117,8 +119,10 @@ they set its latest arrival and most of its skew.
 ================================  =============  ==============  ==============  ==============  ==============  ==============  ==============
 Figure                            Limit          Frozen          Release 1.0     Release 1.1     1.0 GHz         Compact         Release 1.4
 ================================  =============  ==============  ==============  ==============  ==============  ==============  ==============
-Insertion, own check              <= 350 ps      274 to 308 ps   274 to 308 ps   274 to 308 ps   259 to 293 ps   257 to 292 ps   262 to 321 ps
-Skew, own check                   <= 80 ps       33.1 ps         33.1 ps         33.1 ps         33.4 ps         35.0 ps         59.2 ps
+Insertion, own check, clk         <= 350 ps      274 to 308 ps   274 to 308 ps   274 to 308 ps   259 to 293 ps   257 to 292 ps   262 to 321 ps
+Skew, own check, clk              <= 80 ps       33.1 ps         33.1 ps         33.1 ps         33.4 ps         35.0 ps         59.2 ps
+Insertion, own check, clk_reg     <= 350 ps      82 to 84 ps     82 to 84 ps     82 to 84 ps
+Skew, own check, clk_reg          <= 80 ps       2.3 ps          2.3 ps          2.3 ps
 Mean arrival, sign-off            <= 350 ps      263 ps          263 ps          263 ps          252 ps          246 ps          250 ps
 Skew, sign-off                    <= 80 ps       33 ps           33 ps           33 ps           33 ps           34 ps           28 ps
 Skew at port registers, clk       <= 58.8 ps,    20.2 ps         20.2 ps         20.2 ps         20.2 ps         17.6 ps         18.1 ps
@@ -126,6 +130,21 @@ Skew at port registers, clk       <= 58.8 ps,    20.2 ps         20.2 ps        
                                   1.0 GHz
 Clock slew at the sinks, TT       <= 60 ps       29.9 ps         29.9 ps         30.0 ps         32.3 ps         32.2 ps         29.6 ps
 ================================  =============  ==============  ==============  ==============  ==============  ==============  ==============
+
+The ``clk_reg`` rows come from the routed databases of the frozen block and
+releases 1.0 and 1.1, read from the ``clock check: clk_reg`` lines of each
+target's log (``clock_check.log`` in ``build/flow/logs`` for ``make
+check-clock``, in ``build/eco/flow/logs`` for ``make check-eco-clock`` and in
+``build/eco-reset/flow/logs`` for ``make check-reset-eco-clock``). These runs
+read the ``clk`` figures of the table again. The check of both clocks has not
+yet been run on the other four layouts.
+
+``clk_reg`` meets both limits by a wide margin. Its 80 flops (the register
+port and its reset synchronizer) are placed in the core's bottom rows along
+the south edge, between x 6.9 and 73.5 um, and the ``clk_reg`` pin lies on
+that edge at x 72.1 um. A BUFx16f root buffer at x 44.7 um drives five BUFx12f
+leaf buffers, and the flops' arrivals lie at 81.6 to 83.9 ps in the frozen
+block and release 1.0 and at 81.5 to 83.8 ps in release 1.1.
 
 
 ======================
