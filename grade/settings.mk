@@ -34,6 +34,14 @@ export SYNTH_EFFORT            =  high
 export SYNTH_DONT_USE          =  $(SYNTH_DONT_USE_850) DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Each of the two second-level scan_en nets spans half the die to 16 buffers.
+# With BUFx4 sign-off read 361 ps of slew at their far ends, against 271 ps
+# with BUFx8 and 436 ps with BUFx12f, whose larger inputs load the same nets.
+export SCAN_ENABLE_BUFFER      =  BUFx8_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
 # The weak xp cells stay barred but for the HB delay cells, which hold repair
