@@ -27,8 +27,9 @@ export SYNTH_GOAL              =  balanced
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Die 187.164 x 125.550 um (23,498 um2), 449 rows. The utilization is the
-# start figure of the plan, with scan flops, taps and macros.
+# Die 187.164 x 125.550 um (23,498 um2), 449 rows. The utilization names the
+# figure the die was sized for, release 1.1's start with scan flops, taps and
+# macros (62.6%), rounded. The mended netlist starts at 64.3%.
 export CORE_UTILIZATION        =  63
 export CORE_SIZE               =  182.844 121.230
 

@@ -61,9 +61,22 @@ Requirement 8 fixed the outline of the 850 MHz block at 53% starting
 utilization. The limits of the compact derivative replace that outline with a
 die of at most 23,500 um2, which cannot hold a core at 53% (the core alone
 would need 26,180 um2). The starting utilization of the derivative therefore
-follows from its die, 62.6%. The floorplan check holds that figure and at most
-70% after routing (Gardiner-PA Compact Derivative, section 3.2, and finding 22
-of Gardiner-PA Design Review).
+follows from its die, 62.6% with release 1.1's netlist. The floorplan check
+holds the start figure and at most 70% after routing (Gardiner-PA Compact
+Derivative, section 3.2, and finding 22 of Gardiner-PA Design Review).
+
+1.6  Utilization after the record-path mend
+-------------------------------------------
+
+Requirement 8 sizes the outline for 53% at RTL freeze, and the record-path
+mend keeps the outlines, pins and limits. The mended RTL holds eight window
+beats in place of four and a sum of each record's deltas, about 2% of the
+core, so in the same outlines the mended netlists start at 55.3% (1.0 GHz
+grade), 54.5% (release 1.4) and 64.3% (compact derivative). These figures
+follow from the outlines, as the derivative's did from its die. The floorplan
+check holds each layout to its start figure, the settings to the figure the
+outline was sized for (53% and 63%), and every mended layout to at most 70%
+after routing (``flow/checks/floorplan_check.py``).
 
 
 =========================
@@ -272,6 +285,47 @@ The table gives every caveat in full, with the run or the file that shows it.
        report do not name LOST. ``doc/plan.rst``'s list of runs predates the
        lost_errors test, which runs within the errors run.
      - ``eco/lost/spec.patch``, ``doc/plan.rst``
+   * - Record-path faults in the ECO releases
+     - The frozen block and releases 1.0 and 1.1 keep the decoder's four-beat
+       window and the rebuilder's whole walk per STRIP, because their layouts
+       are the frozen database and ECOs on it. The mend is laid out in the
+       1.0 GHz grade, the compact derivative and releases 1.4 and 1.5.
+     - ``doc/releases.rst``, section 8
+   * - Record-path ID
+     - The mend leaves the ID register as it was (revision 2 in release 1.5,
+       1 in the others), so software cannot tell a mended block from one
+       without the mend by its ID.
+     - ``eco/record/rtl.patch``
+   * - masked_walk bound
+     - The masked_walk test holds its spaced tiles to 17 cycles after the R
+       handshake of beat 3, although STRIP A ends in the same beat and the
+       Ports and Registers document, section 9.1, allows one more cycle. The
+       mended RTL meets 17 cycles with no cycle to spare.
+     - ``tb/README.rst`` of the mended copy, section 2.5
+   * - Record-path rules
+     - The tile-boundary figures of the mended copy's Ports and Registers
+       document, section 9.2, and its rule of 128 bits a cycle were measured
+       in scratch simulations that are not kept, and no bench run checks
+       them. The decoder's drop of at most four beats a cycle between tiles
+       is run by the existing tests alone.
+     - ``runs/020_record_path.rst``, section 2
+   * - Chained runs, four-state
+     - ``make bench-four-state`` runs the frozen bench's run names. The
+       copies' chained runs (``errors+lost_errors``, ``latency+masked_walk``,
+       ``decoder_edges+window_refill``) are not split for it, and the two
+       record-path tests were run alone in the four-state simulator once.
+     - ``tools/simulator.mk``, ``tb/README.rst`` of the mended copy
+   * - Planned flops
+     - Section 4.2 of the specification keeps the planned 512-bit window in
+       its flop budget. The mended window holds 1,024 data flops and the
+       rebuilder 36 more, which the measured cell counts of the README
+       include.
+     - ``doc/plan.rst`` of the mended copy
+   * - Insertion cap in sign-off
+     - The sign-off command reads clock skew and slew but holds no limit on
+       insertion delay, so requirement 7's 350 ps cap on both clocks rests on
+       the project's clock check of each routed database.
+     - ``flow/checks/clock_tree_check.tcl``
    * - CI floorplan checks
      - In CI the floorplan checks of the grade and the derivative hold their
        pin order and the macros of the grade against the frozen placement of

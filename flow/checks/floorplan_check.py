@@ -4,7 +4,6 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import math
 import re
 import sys
 from collections import defaultdict, namedtuple
@@ -36,17 +35,18 @@ EDGES              = ["bottom", "right", "top", "left"]
 # ----------------------------------------------------------------------------
 # Targets by layout
 # ----------------------------------------------------------------------------
-# With CORE_SIZE set, CORE_UTILIZATION only names the start figure. The frozen
-# block's setting must equal its target, the compact derivative's must be its
-# measured start figure rounded to a whole percent.
+# With CORE_SIZE set, CORE_UTILIZATION only names the figure that the outline
+# was sized for: the frozen block's start figure, or for the derivative release
+# 1.1's start figure in its die, rounded. The mended RTL adds about 2% of the
+# core in the same outlines, so its layouts hold start figures of their own.
 Layout = namedtuple("Layout", "utilization setting final_utilization die_area pin_order macro_places routed")
 
 LAYOUTS = {
-    #                 start  setting    final  die um2  pin order  macro places  routed DEF
-    "frozen":  Layout(53.0,  "target",  None,  None,    False,     False,        False),
-    "grade":   Layout(53.0,  "target",  None,  None,    True,      True,         True),
-    "compact": Layout(62.6,  "rounded", 70.0,  23500.0, True,      False,        True),
-    "lp":      Layout(53.0,  "target",  None,  None,    True,      True,         True),
+    #                 start  sized  final  die um2  pin order  macro places  routed DEF
+    "frozen":  Layout(53.0,  53.0,  None,  None,    False,     False,        False),
+    "grade":   Layout(55.3,  53.0,  70.0,  None,    True,      True,         True),
+    "compact": Layout(64.3,  63.0,  70.0,  23500.0, True,      False,        True),
+    "lp":      Layout(54.5,  53.0,  70.0,  None,    True,      True,         True),
 }
 
 
@@ -228,7 +228,7 @@ def measure_area(layout_def, cells, fillers):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def check_settings(settings, layout, start, faults):
+def check_settings(settings, layout, faults):
     def value(name):
         if name not in settings:
             faults.check(False, f"settings: {name} is missing")
@@ -243,13 +243,9 @@ def check_settings(settings, layout, start, faults):
             faults.check(False, f"settings: {name} = {text} is no number")
             return None
 
-    if layout.setting == "target":
-        faults.check(number("CORE_UTILIZATION") == layout.utilization, f"settings: utilization {layout.utilization} %")
-    else:
-        setting = number("CORE_UTILIZATION")
-        rounded = math.floor(start + 0.5)
-        faults.check(setting == rounded, f"settings: utilization {settings.get('CORE_UTILIZATION')} % is the "
-                                         f"start figure {start:.2f} % rounded ({rounded})")
+    faults.check(number("CORE_UTILIZATION") == layout.setting,
+                 f"settings: utilization {settings.get('CORE_UTILIZATION')} % names the outline's figure "
+                 f"{layout.setting:g} %")
     faults.check(number("CORE_ASPECT") == ASPECT, f"settings: aspect ratio {ASPECT}")
     faults.check((number("MACRO_HALO") or 0) >= HALO, f"settings: macro halo at least {HALO} um")
     channel = number("BANK_CHANNEL_WIDTH")
@@ -596,7 +592,7 @@ def main():
     cells = read_lef(arguments.lef)
     plan = read_def(arguments.floorplan_def, ["COMPONENTS"])
     measured = measure_area(plan, cells, fillers=True)
-    check_settings(read_settings(arguments.settings), layout, measured["used"], faults)
+    check_settings(read_settings(arguments.settings), layout, faults)
     check_floorplan(plan, measured, layout, faults)
 
     # Placed block
