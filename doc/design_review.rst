@@ -10,7 +10,8 @@ Before design work the plan was reviewed against the requirements. Each finding
 was worked through the plan step by step as a concrete failing case, and only
 faults that such a case could show were kept. Findings 1 to 9 came from the
 first review and findings 10 to 15 from a second review of the corrected plan.
-Sections 3 and 4 hold the reviews of the compact derivative and release 1.4.
+Sections 3 to 6 hold the reviews of the compact derivative, release 1.4,
+release 1.5's ECO and release 1.6's record-path mend.
 Every finding changed the design or was settled in the specification (the
 Gardiner-PA Specification and the Gardiner-PA Ports and Registers document).
 
@@ -560,3 +561,86 @@ count, the spare counts, and the metal-only claim.
        the existing drivers, which sign-off's slew check covers.
      - plan, section 6
      - sign-off ``electrical``
+
+
+===================================
+6  Release 1.6 record-path findings
+===================================
+
+The mended specification (sections 2.1 to 2.4 of the mended copy's
+Gardiner-PA Specification, and sections 3, 9.1 and 9.2 of its Ports and
+Registers document) was given with the requirements alone to a reviewer who
+had no part in it. The review came after the mended RTL had been written and
+laid out, not before it as the process asks. The reviewer modelled the stated
+rules cycle by cycle in a scratch script and worked concrete record streams
+through them. Findings 44 to 48 are the faults that the reviewer could show
+with a worked case, and each was settled in the mended copy's documents
+(``eco/record/spec.patch``). The cases that held are: runs of 320-bit and
+shorter STRIPs over 128 bits a record with BLOCK and PRIM records between
+them, decoded at 128 bits a cycle; records ending in a fourth beat after steps
+of one, two and three beats; the ring's wrap at beat 128; the 5-cycle port
+path; the latency table of section 2.3 with masks 0x8000, 0x8001 and 0xC000;
+a STRIP that sends none followed by a LIST; and the flop counts of the window
+and the output buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 10 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Outcome
+     - Covered by
+   * - 44
+     - A PRIM, a one-triangle LIST of 16-bit deltas and a STRIP end in beat 0.
+       The STRIP's step takes beat 0 and flips its slot, so a field extract
+       that read the window in the next cycle would take the mask's low bits
+       from beat 4.
+     - low
+     - The step copies the record's 320 bits and its beats' flags into one of
+       two raw entries, as the RTL does. The specification now says so.
+     - specification, section 2.2
+     - bench runs decoder_edges and window_refill
+   * - 45
+     - The sum of all deltas cannot follow the frozen block's rule, which
+       misses the borrow of a negative delta (Ports and Registers, section
+       3.8).
+     - low
+     - The mend is built on release 1.1's copy, whose rebuilder adds in two's
+       complement (section 3.4), where the sum of the deltas is exact. The
+       frozen block keeps its walk. The specification names the rule.
+     - specification, section 2.2
+     - bench run negative_deltas on the mended copy
+   * - 46
+     - A 14-triangle STRIP and a one-triangle LIST end in one beat. The LIST
+       steps one cycle after the STRIP but enters the rebuilder after its 14
+       triangles, and leaves 27 cycles after the beat against the 18 that
+       section 9.1 gave.
+     - medium
+     - Section 9.1 adds one cycle only for earlier records of the same beat
+       that send no triangle, and states that the bound does not hold behind
+       one that sends triangles.
+     - Ports and Registers, section 9.1
+     - masked_walk (records that send none)
+   * - 47
+     - Tile A holds four 128-bit STRIPs that send one triangle each, END and 3
+       more beats. The decoder takes one beat a cycle and holds no read-ahead
+       at END, so 3 cycles lie between the tiles against the 1 cycle that
+       section 9.2 gave.
+     - low
+     - Section 9.2 gives max(1, *F*) cycles for *F* beats after END, and the
+       shorter figures only where the decoder holds the eight beats from END
+       on. Each record that sends no triangle at the next tile's start adds
+       one cycle.
+     - Ports and Registers, section 9.2
+     - none: no bench run checks the figures (Readings and Caveats)
+   * - 48
+     - Triangle *t* of a LIST needs 3\ *t* + 3 deltas, so it has its
+       positions by cycle ceil((3\ *t* + 3) / 4), not ceil((*t* + 3) / 4).
+     - low
+     - Section 2.3 gives both forms. LIST triangles leave one a cycle from
+       cycle 1, so no figure changes.
+     - specification, section 2.3
+     - bench run latency

@@ -104,7 +104,7 @@
  synchronizers, and the access itself is performed in ``clk``.
  
  
-@@ -591,14 +602,15 @@
+@@ -591,14 +602,17 @@
  
  Latency is stated for a triangle when all its vertices are resident,
  no two of its vertices share a bank (vertex offset bits [2:0]) unless they
@@ -123,25 +123,29 @@
 +or at most 1 cycle after the handshake of the previous triangle packet of the
 +same record, whichever is later. Of the 17 cycles, 5 bring the beat to the
 +record's decoder step and 12 take the triangle from that step to the port. Each
-+earlier record that ends in the same beat adds one cycle. The testbench asserts
++earlier record that ends in the same beat and sends no triangle adds one cycle.
++Behind an earlier record of the same beat that sends triangles the bound does
++not hold, because that record's packets leave first. The testbench asserts
 +this bound on the triangles named in the latency case.
  
  9.2  Throughput
  ---------------
-@@ -609,7 +621,21 @@
+@@ -609,7 +623,23 @@
  packet. A strip triangle that follows an emitted triangle of the same strip
  reads only its new vertex, so strips keep this rate however their vertices fall
  in the banks. ``tri_ready`` low for any number of cycles neither loses nor repeats a
 -packet.
 +packet and costs no cycle beyond those in which it is low.
 +
-+When the next tile's list has arrived, at most 1 cycle without a packet lies
-+between the end-of-tile packet and the next tile's first packet if up to 3 list
-+beats follow the beat that holds END, at most 2 cycles if 4 to 6 follow, and at
-+most the number of those beats less 4 if 7 or more follow. The bound is reached
-+when the records before END send one triangle each. Where the records just
-+before END took more than one beat a cycle, the bound is 1 cycle for each of
-+those beats, and at least 1 cycle.
++When the next tile's list has arrived and its first record lies in its first
++beat, at most max(1, *F*) cycles without a packet lie between the end-of-tile
++packet and the next tile's first packet, where *F* is the number of list beats
++after the beat that holds END. The decoder drops the beats that it has read
++ahead, at most four a cycle, so when it holds the eight beats from END on, as
++after records that take less than one beat a cycle, the gap is at most 1
++cycle for *F* up to 3, 2 cycles for *F* from 4 to 6 and *F* - 4 cycles from 7
++on. Each record at the start of the next tile that sends no triangle, such as
++BLOCK, adds one cycle.
 +
 +A record that sends no triangle, such as a STRIP whose mask sends none, costs
 +one cycle. A STRIP whose last triangle sent is *k* takes at least
@@ -151,7 +155,7 @@
  
  
  ==========================
-@@ -634,10 +660,11 @@
+@@ -634,10 +664,11 @@
                                                is in flight, and no tile starts
                                                until it is done. A tile accepted
                                                before the write that has not
@@ -183,7 +187,7 @@
  u_rebuilder    tri_rebuilder   running block, offset and        flops
                                 primitive ID, 18 buffered
                                 positions, strip mask
-@@ -157,6 +158,17 @@
+@@ -157,6 +158,19 @@
  The record step is a single cycle as requirement 9 demands, so the decoder takes
  one record per cycle.
  
@@ -195,26 +199,29 @@
 +following cycle. A record therefore waits for the window only when the beats it
 +needs have not yet arrived in the ring, or when the records of the preceding
 +cycles took beats faster than the ring's one read a cycle can refill, beyond the
-+four beats read ahead. Between tiles the decoder drops at most four landed
-+window beats a cycle.
++four beats read ahead. The step copies the record's 320 bits and the flags of
++its beats into one of two raw entries, from which the fields are extracted in
++the next cycle, so the slots may flip in the step's own cycle. Between tiles
++the decoder drops at most four landed window beats a cycle.
 +
  The rebuilder works out the vertex positions of a record four deltas per cycle
  from the record's first cycle, whatever ``LANES`` is, and keeps them in a buffer
  of 18 positions. This runs ahead of the triangles and does not wait for the
-@@ -165,7 +177,11 @@
+@@ -165,7 +179,12 @@
  triangle whose positions fall in the current cycle's four deltas takes them
  straight from the adders. A masked gap therefore costs no cycle once the
  positions behind it are known, and the triangle after it leaves one cycle after
 -the previous one.
 +the previous one. The position after the record is summed from all its deltas in
-+the record's first cycle by a separate adder tree. A record is released as soon
++the record's first cycle by a separate adder tree, in the two's complement of
++the Ports and Registers document, section 3.4. A record is released as soon
 +as its last triangle is sent, or after its first cycle when its mask sends none.
 +A record that sends no triangle therefore costs one rebuilder cycle, which the
 +decoder's one step a cycle already takes.
  
  2.3  Latency
  ------------
-@@ -177,8 +193,8 @@
+@@ -177,8 +196,8 @@
  specification reads the requirement as follows. Each triangle leaves within 12
  cycles of its record step, or one packet time after the previous triangle of its
  record, whichever is later. The conditions are that all vertices hit, no earlier
@@ -225,25 +232,31 @@
  
  The table below shows how the cases meet the reading.
  
-@@ -196,12 +212,15 @@
+@@ -194,14 +213,19 @@
+ Triangle 15 of a 16-triangle strip needs all 18 deltas. At four deltas per cycle
+ the rebuilder has them after 5 cycles instead of 1, so the triangle leaves 12
  cycles after the step with no cycle to spare. At three deltas per cycle it would
- take 13. Triangle *k* of any record has its positions by the rebuilder's cycle
- ceil((*k* + 3) / 4), at most cycle 5, so after a masked gap only the rule of one
+-take 13. Triangle *k* of any record has its positions by the rebuilder's cycle
+-ceil((*k* + 3) / 4), at most cycle 5, so after a masked gap only the rule of one
 -packet time after the previous triangle applies.
 -
 -Seen at the ports, a record takes its step at most 5 cycles after the R handshake
 -of its last stream beat (input register, ring write, ring read, window load,
 -step), which gives the port bound of the Gardiner-PA Ports and Registers
 -document, section 9.1.
-+packet time after the previous triangle applies. A record that sends no triangle
-+holds the rebuilder for its first cycle only, and the 12 cycles therefore hold
-+whatever the records before the triangle sent.
++take 13. Triangle *k* of a STRIP has its positions by the rebuilder's cycle
++ceil((*k* + 3) / 4), at most cycle 5, and triangle *t* of a LIST by cycle
++ceil((3\ *t* + 3) / 4), at most cycle 3, so after a masked gap only the rule of
++one packet time after the previous triangle applies. A record that sends no
++triangle holds the rebuilder for its first cycle only, so it delays no later
++triangle beyond the 12 cycles.
 +
 +Seen at the ports, when no record whose beats arrived earlier waits for its
 +step, a record takes its step at most 5 cycles after the R handshake of its last
 +stream beat (input register, ring write, ring read, window load, step), one
-+cycle later for each earlier record that ends in the same beat, which gives the
-+port bound of the Gardiner-PA Ports and Registers document, section 9.1.
++cycle later for each earlier record that ends in the same beat. Where those
++records send no triangle, this gives the port bound of the Gardiner-PA Ports
++and Registers document, section 9.1.
  
  2.4  Throughput
  ---------------
