@@ -133,7 +133,7 @@ LOST_EDITED         = $(LOST_BUILD)/scan-edited
 # which takes the copies as they are: two makes that hash a copy's inputs at
 # once trip over each other's scratch file.
 LOST_AS_MADE        = $(addprefix -o ,build/eco/inputs.sha256 build/eco-reset/inputs.sha256 \
-                      build/lp/inputs.sha256 $(LOST_BUILD)/inputs.sha256)
+                      build/record-path/inputs.sha256 build/lp/inputs.sha256 $(LOST_BUILD)/inputs.sha256)
 
 lp-eco-edited-runs: lp-eco
 	@mkdir -p $(LOST_EDITED)
