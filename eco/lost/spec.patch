@@ -4,7 +4,7 @@
 
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -414,8 +414,9 @@
+@@ -419,8 +419,9 @@
  6  Errors
  ===========
  
@@ -16,7 +16,7 @@
  
  ====  ================  ==========================================================
  Kind  Event             ERROR_ADDR
-@@ -437,6 +438,34 @@
+@@ -443,6 +444,34 @@
  another record depends on read timing. A test that checks ERROR_STATUS must
  therefore have an unambiguous first error, for example a single error source.
  
@@ -51,7 +51,7 @@
  
  =============
  7  Registers
-@@ -452,7 +481,7 @@
+@@ -458,7 +487,7 @@
  ====  ===============  ====  ===========  ==========================================
  Addr  Name             Type  Reset        Fields
  ====  ===============  ====  ===========  ==========================================
@@ -60,7 +60,7 @@
                                            [7:0] LANES (3)
  0x04  CTRL             RW    0            [0] INVALIDATE: write 1 starts an
                                            invalidation, reads 1 until it is done.
-@@ -470,9 +499,10 @@
+@@ -476,9 +505,10 @@
                                            the shadow and this write at once
  0x14  AXI_ATTR         RW    0            [3:0] ARCACHE, [6:4] ARPROT,
                                            [11:8] ARQOS
@@ -76,7 +76,7 @@
  0x24  TILE_COUNT       RO    0            end-of-tile packet handshakes, wraps
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -366,3 +366,55 @@
+@@ -406,3 +406,64 @@
  and so follows the workload: a workload that keeps every gate open draws about
  release 1.1's figure. The grid and its straps are release 1.1's,
  so the drop falls with the current.
@@ -97,7 +97,7 @@
 +clock tree and the layers V7 to M9 with release 1.4's routed DEF and finds no
 +change, so the die, the 784 signal pins, the M9 supply straps and the port
 +budgets are release 1.4's (section 10). The netlist and the parasitics differ
-+on 40 nets, and the top must take release 1.5's own views.
++on 36 nets, and the top must take release 1.5's own views.
 +
 +11.2  Logic, spares and test
 +----------------------------
@@ -116,19 +116,28 @@
 +=======================  =============================================================
 +
 +The LOST register is the west group's spare flop ``spare_west_16``, a sink of
-+the ``clk`` tree as before. It is stitched into scan chain 0 between
-+``u_decoder.report_beat_q[7]`` and ``u_fetch.entry_q[0][8]``, so chain 0
-+holds 1,458 flops and the other chains keep release 1.4's lengths and order.
-+Patterns must be generated on release 1.5's netlist. The clocks, the clock
-+arrival at the port registers and the skew read as release 1.4's (sign-off
-+run 36: mean arrival 250 ps at SS, 28 ps of skew).
++the ``clk`` tree as before. It is stitched into scan chain 0 with its output
++on the scan input of ``u_fetch.read_addr_q[2]``, so chain 0 holds 1,539 flops
++and the other chains keep release 1.4's lengths and order. Patterns must be
++generated on release 1.5's netlist.
++
++The clocks are release 1.4's. At SS with extracted routes, the clock check of
++layout run 22 (``make lp-eco-checks``) measures 264.0 to 307.3 ps (mean
++276.1 ps) on the ``clk`` tree with 43.4 ps of skew, and 93.0 to 94.5 ps (mean
++93.7 ps) on the ``clk_reg`` tree with 1.5 ps of skew. Sign-off run 58 reads a
++mean arrival of 252.7 ps at SS, 187.2 ps at TT and 150.9 ps at FF at the port
++registers, and 27.8 ps of clock skew at SS.
 +
 +11.3  Timing and power
 +----------------------
 +
-+Every new path keeps over 450 ps of setup at SS and over 80 ps of hold at FF
-+in ``func``, and the stitched scan inputs 27 ps of hold at FF in ``shift``.
-+The block's worst setup and hold (+66.7 and +14.7 ps) are release 1.4's. The
-+block power on the workload and the static drop (54.36 mW, 1.122% on VDD,
-+1.334% on VSS, estimates) read as release 1.4's to 0.001 mW, since the
-+workload reports no error and the new logic stays quiet.
++The ECO's timing check (``make lp-eco-timing``) finds that every new path
++keeps at least 503.5 ps of setup at SS, the worst into
++``u_reg_file.rdata_hold_q[4]``, and 82.9 ps of hold at FF in ``func``, and
++that the stitched scan input ``u_fetch.read_addr_q[2]/SI`` keeps 28.9 ps of
++hold at FF in ``shift``. Sign-off runs 58 and 59 read the same worst setup
++and hold for release 1.5 as for release 1.4 (+55.1 ps at SS and +15.6 ps at
++FF, the hold an estimate). They also read the same block power on the
++workload and static drop (54.46 mW, 1.122% on VDD and 1.333% on VSS,
++estimates), since the workload reports no error and the new logic stays
++quiet.

@@ -260,3 +260,93 @@
  
  2.4  Throughput
  ---------------
+--- a/doc/integration.rst
++++ b/doc/integration.rst
+@@ -24,16 +24,17 @@
+ The 1.0 GHz grade of release 1.2 (``doc/grade_1g.rst``) has release 1.1's
+ function in the same outline, pins and pin order, so the GPU top takes either
+ grade in the same slot. Where the grades differ, the tables give a column for
+-each. The grade's figures are measured on its own routed database (layout run
+-10, ``runs/013_release_1_2.rst``).
++each. The grade's figures are measured on its own routed database, laid out
++anew with the record-path mend of release 1.6 (layout run 19,
++``runs/020_record_path.rst``).
+ 
+ The compact derivative of release 1.3 (the Gardiner-PA Compact Derivative
+ document) has release 1.1's function, clocks, port budgets and reset bounds in
+ a smaller die, with the pins on release 1.1's edges and in its order along each
+ edge, so that the derivative's top routes its buses the same way to new pin
+ positions. Section 1 gives its outline, pins and supply pins, and the tables
+-give a column for it. Its figures are measured on its own routed database
+-(layout run 12, ``runs/015_release_1_3.rst``).
++give a column for it. Its figures are measured on its own routed database,
++laid out anew with the mend (layout run 20, ``runs/020_record_path.rst``).
+ 
+ 
+ =====================
+@@ -108,12 +109,7 @@
+ corner with extracted routes the measured insertion is 274 to 308 ps (mean
+ 287 ps) to the 10,226 flops and 22 SRAM clock pins of ``clk``, with 33 ps of
+ skew (``make check-eco-clock``). Sign-off reads a mean arrival of 263 ps at SS,
+-196 ps at TT and 159 ps at FF at the port registers. The 1.0 GHz grade's tree
+-measures 259 to 293 ps (mean 274 ps) to its 10,234 flops and 22 SRAM clock
+-pins with 33 ps of skew (``make grade-checks``), and the compact derivative's
+-measures 257 to 292 ps (mean 271 ps) to its 10,234 flops and 22 SRAM clock
+-pins with 35 ps of skew (``make compact-checks``), with a mean arrival of
+-246 ps at SS, 182 ps at TT and 147 ps at FF at the port registers in sign-off. The GPU balances each copy
++196 ps at TT and 159 ps at FF at the port registers. The GPU balances each copy
+ against the tile scheduler's and triangle setup's trees at these figures. The
+ requester on the register port must run on the same ``clk_reg`` that
+ the block receives, or on a phase of it if the GPU derives it by division. In
+@@ -139,6 +135,26 @@
+ Each target writes its figures to ``clock_check.log`` in ``build/flow/logs``,
+ ``build/eco/flow/logs`` and ``build/eco-reset/flow/logs`` respectively.
+ 
++The 1.0 GHz grade and the compact derivative have trees of their own, each
++reaching 10,800 flops and 22 SRAM clock pins on ``clk``, and the GPU balances
++them at their own figures. The table gives both trees of each as the same
++check measures them, with the mean arrival of ``clk`` at the port registers
++and the clock skew at SS that sign-off reads.
++
++====================  =================================  =================================
++Figure                1.0 GHz grade                      Compact derivative
++====================  =================================  =================================
++Insertion, clk        262.3 to 296.8 ps (mean 280.4 ps)  274.7 to 320.8 ps (mean 287.1 ps)
++Skew, clk             34.5 ps                            46.1 ps
++Insertion, clk_reg    91.7 to 93.4 ps (mean 92.6 ps)     103.8 to 106.3 ps (mean 105.4 ps)
++Skew, clk_reg         1.7 ps                             2.6 ps
++Make target           ``make grade-checks``              ``make compact-checks``
++Mean arrival, clk     256.7 ps at SS, 190.3 ps at TT,    261.8 ps at SS, 193.4 ps at TT,
++                      153.3 ps at FF                     155.5 ps at FF
++Skew, sign-off        31.8 ps at SS                      43.6 ps at SS
++Sign-off run          57                                 60
++====================  =================================  =================================
++
+ 
+ ============
+ 3  Resets
+@@ -250,18 +266,19 @@
+ The table gives the measured figures of release 1.1's power and drop checks at
+ TT on the sustained workload, which the reset gates left as in release 1.0,
+ those of the 1.0 GHz grade, whose SRAMs are taken at 1.77 mW each, and those of
+-the compact derivative.
++the compact derivative, both with the record-path mend (sign-off runs 57 and
++60).
+ 
+ =====================  ========================  ========================  ========================
+ Figure                 850 MHz (estimate)        1.0 GHz (estimate)        Compact (estimate)
+ =====================  ========================  ========================  ========================
+-Block power            92.04 mW, of which        107.89 mW, of which       91.91 mW, of which
++Block power            92.04 mW, of which        108.20 mW, of which       92.01 mW, of which
+                        81.5 mW in the 19 SRAMs   95.5 mW in the 19 SRAMs   81.5 mW in the 19 SRAMs
+-Current per rail       131.5 mA on VDD and on    154.1 mA on VDD and on    131.3 mA on VDD and on
++Current per rail       131.5 mA on VDD and on    154.6 mA on VDD and on    131.4 mA on VDD and on
+                        VSS at 0.70 V             VSS at 0.70 V             VSS at 0.70 V
+-Static drop, VDD       1.950% (13.7 mV), at      2.284% (16.0 mV), at      2.32% (16.2 mV), at
++Static drop, VDD       1.950% (13.7 mV), at      2.286% (16.0 mV), at      2.32% (16.2 mV), at
+                        bank 5's lower macro      bank 5's lower macro      bank 2's upper macro
+-Static drop, VSS       1.580% (11.1 mV), at      1.844% (12.9 mV), at      2.19% (15.3 mV), at
++Static drop, VSS       1.580% (11.1 mV), at      1.847% (12.9 mV), at      2.19% (15.3 mV), at
+                        bank 2's lower macro      bank 2's lower macro      bank 3's upper macro
+ =====================  ========================  ========================  ========================
+ 
