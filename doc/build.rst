@@ -9,10 +9,11 @@ Gardiner-PA Build and Checks
 Every layout of Gardiner-PA is built by make from the frozen RTL, together
 with its own checks and its sign-off. The changes of releases 1.0 and 1.1 are
 carried into patched copies of the sources, which make writes with the patch
-series of ``eco/``, and are taken as ECOs on the routed databases. The 1.0 GHz
-grade and the compact derivative are laid out anew from release 1.1's copy,
-and the low-power release 1.4 from a copy of its own, release 1.1's copy with
-the patches of ``lp/``. Release 1.5 is release 1.4's copy with the patches of
+series of ``eco/``, and are taken as ECOs on the routed databases. The mended
+copy is release 1.1's copy with the record-path patches of ``eco/record/``.
+The 1.0 GHz grade and the compact derivative are laid out anew from it, and
+the low-power release 1.4 from a copy of its own, the mended copy with the
+patches of ``lp/``. Release 1.5 is release 1.4's copy with the patches of
 ``eco/lost/``, taken as a metal-only ECO on release 1.4's routed database.
 
 The synthesis, place-and-route, simulation and equivalence tools and the steps
@@ -32,8 +33,8 @@ environment, or from ``/opt/orfs/flow``, ``/opt/pdk`` and
 ``/opt/eda/bin/python3`` where the machine installs them, and stops at once
 with the variable's name when neither holds them.
 
-``make ci`` makes the four patched copies (releases 1.0, 1.1, 1.4 and 1.5) and
-then runs seven lanes side by side,
+``make ci`` makes the five patched copies (releases 1.0 and 1.1, the mended
+copy, releases 1.4 and 1.5) and then runs seven lanes side by side,
 each with a pinned thread count, and ends with a line of passed and failed
 steps. The steps of each lane are given in the table and run in order.
 
@@ -53,9 +54,12 @@ Lane   Checks                Steps
                              and floorplan checks, the equivalence of the placed
                              netlist with the RTL, and ``signoff run --early`` on the
                              placed DEF
-4      1.0 GHz grade         ``signoff run --only lock,design`` with the grade's
-                             configuration, its flow through detailed placement, the
-                             equivalence of its placed netlist with release 1.1's RTL,
+4      1.0 GHz grade         the mended copy's model tests and case check and the
+                             window_refill and masked_walk runs that must fail on
+                             release 1.1's RTL, then ``signoff run --only
+                             lock,design`` with the grade's configuration, its flow
+                             through detailed placement, the equivalence of its
+                             placed netlist with the mended copy's RTL,
                              ``signoff run --early`` on its placed DEF, and the
                              floorplan check with its must-fail inputs, against the
                              frozen placement of lane 3
@@ -76,10 +80,11 @@ Lane   Checks                Steps
 
 The lanes take 4, 1, 2, 2, 2, 2 and 2 threads, 15 in all.
 
-On a fresh clone of commit ``def28c7``, with an empty home folder and
-nothing else running on the machine, ``.ci/run`` passed all 42 steps in 18
-min 19 s, lane 7 being the longest at 1,096 s (``runs/019_release_1_5.rst``,
-section 4). Before release 1.5's lane, at commit ``d805164``, it passed 39
+On a fresh clone of commit ``0e34498``, with an empty home folder and beside
+one sign-off run on four threads, ``.ci/run`` passed all 44 steps in 18 min
+20 s, lane 7 being the longest at 1,100 s (``runs/020_record_path.rst``). On
+a fresh clone of ``def28c7`` with nothing else running it passed 42 steps in
+18 min 19 s (``runs/019_release_1_5.rst``, section 4). Before release 1.5's lane, at commit ``d805164``, it passed 39
 steps in 14 min 10 s, its lane 1 the longest at 847 s
 (``runs/017_release_1_4.rst``, section 4). Earlier
 timings of the landing checks (66 minutes beside the clean ``make signoff`` of
@@ -108,7 +113,8 @@ Target                              Builds or checks
 ``make own-checks``                 floorplan, flow, clock tree, SLVT, scan shift, reset and
                                     equivalence checks, each with its bad-input test
 ``make signoff``                    the frozen layout, release 1.0's ECO, release 1.1's
-                                    ECO, the 1.0 GHz grade, the compact derivative,
+                                    ECO, the mended copy's model and must-fail runs,
+                                    the 1.0 GHz grade, the compact derivative,
                                     release 1.4 and release 1.5's ECO with their own
                                     checks, one after the other, and the marker check of
                                     all seven, then their seven whole sign-off runs with
@@ -147,14 +153,23 @@ Target                              Builds or checks
                                     gates on spares and in filler sites, incremental
                                     routing, GDS in ``build/eco-reset/final`` and the
                                     list of changes
-``make grade-route``                the 1.0 GHz grade from release 1.1's copy: synthesis
+``make record-path-src``            the mended copy in ``build/record-path/src``:
+                                    release 1.1's copy with ``eco/record/rtl.patch``,
+                                    ``spec.patch`` and ``verification.patch``, and release
+                                    1.1's four faults rewritten to the copy
+``make record-path-model``          the mended copy's model tests and case check
+``make record-path-bench``          every bench run on the mended copy
+``make record-path-bench-release``  the window_refill and masked_walk runs on release
+                                    1.1's RTL, each of which must fail by its own checks
+                                    alone, with its count of errors
+``make grade-route``                the 1.0 GHz grade from the mended copy: synthesis
                                     for delay, the frozen flow's stages with the grade's
                                     settings (``grade/settings.mk``), the hold ECO on the
                                     routes, GDS in ``build/grade/flow/final``
 ``make grade-checks``               the grade's clock tree, SLVT, scan shift, four-state
                                     reset (RTL and routed), equivalence of the routed
-                                    netlist with release 1.1's RTL, the workload run on
-                                    the routed netlist and the power estimate beside the
+                                    netlist with the mended copy's RTL, the workload run
+                                    on the routed netlist and the power estimate beside the
                                     850 MHz grade
 ``make grade-views``                the grade's hand-off views in ``build/grade/handoff``
 ``make signoff-1g``                 the grade, its own checks and its whole sign-off run
@@ -163,7 +178,7 @@ Target                              Builds or checks
                                     and orientations and its pin order against release
                                     1.1's routed DEF, and ``-bad`` with a moved and a
                                     mirrored macro
-``make compact-route``              the compact derivative from release 1.1's copy: the
+``make compact-route``              the compact derivative from the mended copy: the
                                     frozen flow's stages with ``compact/settings.mk``,
                                     GDS in ``build/compact/flow/final``
 ``make compact-checks``             the derivative's floorplan check (start and final
@@ -171,7 +186,7 @@ Target                              Builds or checks
                                     against release 1.1, macros, chains, layers), clock
                                     tree, SLVT, scan shift, four-state reset (RTL and
                                     routed), equivalence of the routed netlist with
-                                    release 1.1's RTL and the workload run on the routed
+                                    the mended copy's RTL and the workload run on the routed
                                     netlist, each with its must-fail input where it has
                                     one
 ``make compact-views``              the derivative's hand-off views in
@@ -187,9 +202,9 @@ Target                              Builds or checks
                                     netlist, and failing on release 1.0's RTL), its
                                     equivalence with the twice-patched RTL and its
                                     difference from release 1.0's, and both benches
-``make lp-src``                     release 1.4's copy in ``build/lp/src``: release 1.1's
+``make lp-src``                     release 1.4's copy in ``build/lp/src``: the mended
                                     copy with ``lp/rtl.patch`` and ``lp/spec.patch``, and
-                                    release 1.1's four faults rewritten to the copy
+                                    the mended copy's six faults rewritten to the copy
 ``make lp-design``                  the copy's design file for sign-off
 ``make lp-shares``                  the enable shares of every macro clock on the
                                     workload, on release 1.1's RTL and on the copy
@@ -308,3 +323,14 @@ first and 28.4 GiB in the second, and the machine's used memory, sampled every
 ``SIGNOFF_PEAK_GB`` to 29 and one lane, which would take about four and a
 half hours of sign-off alone; the default was left at two lanes, and the
 shortfall is listed among the caveats.
+
+At release 1.6 the four mended layouts were signed off in the working build
+(``doc/releases.rst``, section 8.2). Two runs on seven threads each, with
+release 1.5's and release 1.4's gate-level own checks beside them, ran the
+machine out of memory when both reached their fault runs, whose simulator
+builds take about 2.4 GB a compiler process, and the kernel stopped both.
+Run one or two at a time with the own checks held back, they peaked at 24.2
+GiB on seven threads (1.0 GHz grade), 26.5 GiB on six (release 1.5), 19.2 GiB
+on five (release 1.4) and 16.8 GiB on four (compact derivative). ``make
+signoff`` runs its own checks before the lanes start, as the clean build of
+release 1.5 did, and the default of two lanes was left as it was.

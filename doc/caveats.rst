@@ -174,6 +174,9 @@ The table gives every caveat in full, with the run or the file that shows it.
        64 random runs of 20,000 cycles without a difference. On the compact
        derivative one point of 32,992 (``u_rebuilder.current_q[15]``) rests on
        them, and on release 1.4 8 of 33,022 (bits of ``u_axi.araddr_q``).
+       With the record-path mend 43 points of about 34,720 rest on them in
+       runs 58 to 60 and 90 in run 57, bits of the rebuilder's position
+       register after the record sum (``u_rebuilder.current_q``).
      - sign-off runs 1 to 24 and 29
    * - 1.1 not metal-only
      - Three gates and a reset buffer are new cells in filler sites, because
@@ -269,6 +272,10 @@ The table gives every caveat in full, with the run or the file that shows it.
        lanes together took at most 34.5 GB of the machine's 47 GB in the
        first build and 42.3 GiB in the second, when runs 46 and 48 met.
        The default and the order of the runs in the lanes were not changed.
+       At release 1.6 two runs on seven threads beside the gate-level own
+       checks ran the machine out of memory in their fault runs (runs 54 to
+       56), and the four mended layouts were then signed off one or two runs
+       at a time, at 16.8 to 26.5 GiB on four to seven threads.
      - ``doc/releases.rst``, section 7.3
    * - 1.5 bench
      - The lost_errors run cannot see at the ports whether two error reports
@@ -285,6 +292,16 @@ The table gives every caveat in full, with the run or the file that shows it.
        report do not name LOST. ``doc/plan.rst``'s list of runs predates the
        lost_errors test, which runs within the errors run.
      - ``eco/lost/spec.patch``, ``doc/plan.rst``
+   * - 1.5 equivalence
+     - The project's equivalence step gives no answer on release 1.5's
+       routed ECO netlist of layout run 22 against the copy's RTL (exit 2,
+       no relation between the registers found), after 600 s and, in a
+       trial, after 1,080 s of an 1,800 s budget. Release 1.4's netlist of
+       the same synthesis is proved in 20 s. Sign-off run 58 proves the
+       routed netlist equal to release 1.5's synthesis and all but 43 points
+       equal to the RTL, and the gate-level lost_errors and workload runs
+       pass on it.
+     - ``signoff/pending``, ``runs/020_record_path.rst``, section 3
    * - Record-path faults in the ECO releases
      - The frozen block and releases 1.0 and 1.1 keep the decoder's four-beat
        window and the rebuilder's whole walk per STRIP, because their layouts

@@ -18,7 +18,8 @@ The specification (Gardiner-PA Specification), the ports and registers
 Review), the notes for the GPU top (Gardiner-PA Integration Notes) and the
 final margins (Gardiner-PA Final Margins) describe release 1.0. The documents
 of each later release's copy describe that release (``build/eco-reset/src/doc``
-for release 1.1). The 1.0 GHz grade, the compact derivative and release 1.4 are
+for release 1.1, ``build/record-path/src/doc`` for the mended copy of release
+1.6). The 1.0 GHz grade, the compact derivative and release 1.4 are
 also described in Gardiner-PA 1.0 GHz Speed Grade, Gardiner-PA Compact
 Derivative and Gardiner-PA Low-Power Release. Their integration figures stand
 beside release 1.1's in the integration notes of the copies, and those of
@@ -27,7 +28,7 @@ make targets and landing checks are described in Gardiner-PA Build and Checks,
 and the readings of the requirements in Gardiner-PA Readings and Caveats.
 
 Each release is recorded in ``runs/`` as it was built, and the figures of all
-six layouts are compared with the targets in section 2 of the README.
+seven layouts are compared with the targets in section 2 of the README.
 
 
 ================
@@ -328,3 +329,78 @@ Sign-off run 53 gave SIGNOFF PASS with 31 checks, its record check comparing
 GiB. ``make lp-eco-views`` then wrote release 1.5's GDS, LEF, netlist, SPEF
 and SDC and the Liberty of each corner into ``build/lp-eco/handoff`` of that
 clone (``runs/019_release_1_5.rst``).
+
+
+===============
+8  Release 1.6
+===============
+
+8.1  Design
+-----------
+
+Release 1.6 mends two faults of the record path, which every release from the
+frozen block to release 1.5 carries (``eco/record/rtl.patch``,
+``runs/020_record_path.rst``). Each slot of the decoder's window now holds two
+beats, so the decoder reads up to eight beats ahead of its position, and a
+record waits only for beats that have not yet arrived in the ring, or where
+the records before it took more than one beat a cycle. The rebuilder
+sums the position after each record in the record's first cycle and releases
+the record once its last triangle is sent, so a record that sends no triangle
+costs one cycle and the 12-cycle latency after the record step holds whatever
+the records before it sent. The Ports and Registers document of the mended
+copy states the mended figures and twelve rules that its readers could not
+find before (``eco/record/spec.patch``), and the testbench gains the directed
+runs window_refill and masked_walk (``eco/record/verification.patch``), which
+fail on release 1.1's RTL.
+
+The mended copy is release 1.1's copy with these patches. The 1.0 GHz grade
+(layout run 19) and the compact derivative (run 20) are laid out anew from it,
+release 1.4 (run 21) from the mended copy with the patches of ``lp/``, and
+release 1.5's LOST ECO ran again on run 21 (run 22), on the same spares. The
+outlines, pins, pin order, macro places, clocks and limits are those of the
+releases they replace. The grade's scan_en tree takes BUFx8 in place of BUFx4
+to meet sign-off's slew limit, and the floorplan check holds each mended
+layout to the start utilization that its outline gives the larger netlist
+(Gardiner-PA Readings and Caveats, section 1.6). The frozen block and releases
+1.0 and 1.1 keep their RTL, layouts and documents, and so the faults. The ID
+register is unchanged.
+
+The routed clock-tree check now measures ``clk_reg`` beside ``clk`` on every
+routed database, against the same 350 ps and 80 ps.
+
+8.2  Sign-off
+-------------
+
+The four mended layouts were signed off in the working build at the design
+inputs of commit ``0e34498``, one or two runs at a time, with ``--record``. The first
+round (runs 54 to 56) ran out of memory when two runs reached their fault
+runs beside the gate-level own checks, and the kernel stopped them. The table
+gives the runs that followed (``runs/020_record_path.rst``, section 4).
+
+=====  ========================================  ======  =========  ========  ========  ===========
+Run    Configuration                             Layout  Verdict    Threads   Minutes   Peak (GiB)
+=====  ========================================  ======  =========  ========  ========  ===========
+57     ``signoff/gardiner_pa_1g.toml``           run 19  PASS       7         45        24.2
+58     ``signoff/gardiner_pa_lp_eco.toml``       run 22  PASS       6         102       26.5
+59     ``signoff/gardiner_pa_lp.toml``           run 21  PASS       5         62        19.2
+60     ``signoff/gardiner_pa_compact.toml``      run 20  PASS       4         70        16.8
+=====  ========================================  ======  =========  ========  ========  ===========
+
+Each passed 30 checks, its faults among them: the two record-path faults are
+caught by the chained window_refill and masked_walk runs, beside release
+1.1's four and, in releases 1.4 and 1.5, release 1.4's three and release
+1.5's four. Run 58's frozen check found no change of ports, pins, pin order,
+outline, base layers, clock tree or V7 to M9 against run 21. The figures
+stand in section 2 of the README and in the Gardiner-PA Final Margins. The
+project's equivalence step gave no answer on run 22 against release 1.5's RTL
+and stands in ``signoff/pending``, with sign-off's equivalence of the routed
+netlist with release 1.5's synthesis, its rtl check and the gate-level runs in
+its place. The frozen block and releases 1.0 and 1.1 were not signed off
+again, since none of their inputs changed, and no release run
+(``--release``) and no clean ``make signoff`` from a fresh clone was made at
+release 1.6. Later commits changed the documents of the copies alone, and
+``signoff run --only lock,design`` of all four configurations passed again on
+the final documents.
+
+``.ci/run`` passed its 44 steps on a fresh clone of ``0e34498`` in 18 min 20 s,
+beside sign-off run 60, lane 7 the longest at 1,100 s.

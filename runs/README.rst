@@ -34,6 +34,12 @@ Run  Commit    Stage reached   WNS     TNS   Hold WNS       Overflow            
 14   ef8046c   routed, GDS     +58.2   0     +15.6 (FF)     39 M6 edges, note   6       53,708  8,033, 55.7%
 15   540101c   routed, GDS     +58.2   0     +15.6 (FF)     39 M6 edges, note   0       53,708  8,033, 55.7%
 16   4385c95   ECO, GDS        +58.1   0     +15.6 (FF)     incremental         0       53,708  8,033, 55.7%
+17   eab2a1d   routed, GDS     +26.8   0     +16.6 (FF)     not kept            0       57,557  8,684, 58.2%
+18   --        routed, GDS     +26.9   0     +15.5 (FF)     87 M6 edges, note   0       57,739  8,759, 58.5%
+19   95bd219   routed, GDS     +30.3   0     +16.4 (FF)     78 M6 edges, note   0       57,141  8,679, 58.2%
+20   eab2a1d   routed, GDS     +40.9   0     +15.1 (FF)     117 M6 edges, note  0       56,272  8,447, UTIL_COMPACT
+21   eab2a1d   routed, GDS     +39.4   0     +16.1 (FF)     79 M6 edges, note   0       57,305  8,531, 57.6%
+22   eab2a1d   ECO, GDS        +39.4   0     +16.1 (FF)     incremental         0       57,305  8,531, 57.6%
 ===  ========  ==============  ======  ====  =============  ==================  ======  ======  ===========================
 
 Run 3's overflow counts global-route edges over a capacity derated by 25%;
@@ -71,6 +77,14 @@ and run 15 is the release's layout. Their 39 M6 edges all had free tracks;
 the Gardiner-PA Low-Power Release, section 8.6, traces them to the macro
 edges of the cluster. Run 16 is release 1.5, the LOST bit as a metal-only ECO
 on run 15, and its figures are the layout tool's.
+Runs 17 to 22 lay out the record-path mend of release 1.6, and their figures
+are the layout tool's. Runs 17 to 19 are the 1.0 GHz grade from the mended
+copy, with BUFx4, BUFx12f and BUFx8 in its scan_en tree. Run 17 failed
+sign-off's slew limit on two scan_en nets, run 18 was a trial built from a
+setting that was not committed, and run 19 is the grade's layout. Run 20 is
+the compact derivative, run 21 release 1.4 and run 22 release 1.5's ECO on
+run 21. One M4 edge of runs 18 and 19 and the M6 edges of all five runs had
+free tracks, and detailed routing closed with no marker.
 
 Records:
 
@@ -108,14 +122,16 @@ Records:
 - ``019_release_1_5.rst``: release 1.5's bench run list cut to twelve, sign-off
   runs 44 to 53, the clean ``make signoff`` of all seven layouts and the
   release run of release 1.5.
+- ``020_record_path.rst``: release 1.6, the record-path mend, layout runs 17
+  to 22 and sign-off runs 54 to 60.
 
-``layout.png`` is ``build/lp/flow/routed.png`` of run 15 (``make
+``layout.png`` is ``build/lp/flow/routed.png`` of run 21 (``make
 lp-route``), reduced to 560 pixels with ImageMagick (``convert -resize 560x
 -colors 48``). ``layout_compact.png`` is ``build/compact/flow/routed.png`` of
-run 12 (``make compact-route``), reduced the same way. ``layout_1g.png`` is ``build/grade/flow/routed.png`` of
-run 10 (``make grade-route``) and ``layout_850.png`` is
-``build/eco-reset/flow/routed.png`` of run 9 (``make eco-reset``), reduced the
-same way. ``layout_lost_eco.png`` is ``build/lp-eco/layout/routed.png`` of run
-16 (``make lp-eco``), from the clean build of commit ``def28c7``, reduced the
-same way; its cells and power straps are run 15's, and only signal wires of
+run 20 (``make compact-route``), reduced the same way. ``layout_1g.png`` is
+``build/grade/flow/routed.png`` of run 19 (``make grade-route``) and
+``layout_850.png`` is ``build/eco-reset/flow/routed.png`` of run 9 (``make
+eco-reset``), reduced the same way. ``layout_lost_eco.png`` is
+``build/lp-eco/layout/routed.png`` of run 22 (``make lp-eco``), reduced the
+same way; its cells and power straps are run 21's, and only signal wires of
 M1 to M7 differ.
