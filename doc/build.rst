@@ -82,7 +82,8 @@ The lanes take 4, 1, 2, 2, 2, 2 and 2 threads, 15 in all.
 
 On a fresh clone of commit ``0e34498``, with an empty home folder and beside
 one sign-off run on four threads, ``.ci/run`` passed all 44 steps in 18 min
-20 s, lane 7 being the longest at 1,100 s (``runs/020_record_path.rst``). On
+20 s, lane 7 being the longest at 1,100 s, and on ``3c40404`` with nothing
+else running in 18 min 43 s (``runs/020_record_path.rst``). On
 a fresh clone of ``def28c7`` with nothing else running it passed 42 steps in
 18 min 19 s (``runs/019_release_1_5.rst``, section 4). Before release 1.5's lane, at commit ``d805164``, it passed 39
 steps in 14 min 10 s, its lane 1 the longest at 847 s

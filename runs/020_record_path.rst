@@ -238,7 +238,9 @@ the integration figures then changed those documents alone, and ``--only
 lock,design`` passed on all four configurations with them.
 
 ``.ci/run`` passed 44 steps on a fresh clone of ``0e34498`` with an empty home
-folder, beside run 60, in 18 min 20 s (lane 7 the longest at 1,100 s).
+folder, beside run 60, in 18 min 20 s (lane 7 the longest at 1,100 s), and
+again on a fresh clone of ``3c40404`` with nothing else running, in 18 min 43
+s (the lanes 1,122 s in all).
 
 
 5  Not run or not met
